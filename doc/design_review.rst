@@ -1,0 +1,151 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by reading it against the requirements, with
+concrete cases worked through it step by step. No tool or simulation was
+run for either reading. The first reading gave cases R1 to R8 and the
+second N1 to N3. Each case was checked against the plan, and the plan was
+then changed. No requirement was eased. The fixes of N2 and N3 replace
+those first made for R2 and R6. The first reading also recomputed the
+Gold seed, the RS positions and grids, bank conflicts in every pass, the
+memory capacities, the cycle sums, the ranges of the noise floor and the
+profile, the port and SRAM read paths, the pin counts per edge and the
+stall paths between ``est_ready`` and the transform pairs, and found them
+sound.
+
+The covering runs are testbench runs, each selected by ``+test=NAME``,
+except where a row names a netlist simulation, the floorplan check or a
+placement. The testbench is being written now, so each row is marked
+planned until its run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Two samples that share a transform word were written hundreds of
+       cycles apart (pilots m and m + 512, denoised taps d and d + 512).
+       The SRAMs have no write mask, so the second write destroyed the
+       first.
+     - high
+     - Constant-geometry transforms with bit-reversed input and natural
+       output. Ingress and denoiser write sample m at position brev(m),
+       so both samples of a word are written together.
+     - ``workload``, ``stall``
+     - planned
+   * - R2
+     - Correlating an RS symbol with a neighbour on the other pilot grid
+       reads delay spread as Doppler (a static 5 us path gives a ratio of
+       0.89).
+     - high
+     - Correlation only with a predecessor on the same grid, by the lag
+       rule of N2.
+     - ``doppler``
+     - planned
+   * - R3
+     - Two RS symbols in flight shared one set of settings, so a class
+       search could use the next symbol's thresholds, and a first pilot
+       between two threshold writes took a mix.
+     - medium
+     - Each symbol takes its context at its first pilot. Settings are
+       staged and copied by COMMIT, and the copy waits while a symbol is
+       between its first pilot and the end of its Doppler pass.
+     - ``regs``
+     - planned
+   * - R4
+     - Pilots of the next symbol taken during the Doppler pass waited for
+       pair B until the output pass ended, giving 16,751 cycles against
+       the 17,000 allowed.
+     - medium
+     - ``pilot_ready`` rises for the next symbol at the start of the last
+       sweep, so a queued symbol needs about 12,500 cycles.
+     - ``workload`` (``rs_latency_cycles``)
+     - planned
+   * - R5
+     - A subframe of another MBSFN area, or one a frame later, can arrive
+       with successor tags, and the old history and profile then entered
+       its estimate and its Doppler decision.
+     - high
+     - Depth and profile also restart on an area change, on a gap beyond
+       GAP_LIMIT and on CTRL.RESTART.
+     - ``restart``
+     - planned
+   * - R6
+     - A core reset while the done level was crossing to ``cfg_clk``
+       cleared the read data, and ``cfg_ack`` then rose with zero data
+       during the reset.
+     - medium
+     - Replaced by the fix of N3. Keeping the read data through the
+       reset, the first fix, still let ``cfg_ack`` rise during the reset.
+     - ``core_reset``, ``reset_xfer``
+     - planned
+   * - R7
+     - In four-state simulation a never-written history word is unknown,
+       and a zero weight times an unknown stays unknown. The kit's SRAM
+       models OR a write into the old word.
+     - medium
+     - The datapath forces the history operand of an invalid tap to zero
+       together with its weight. The project models the two SRAMs itself.
+     - ``workload`` and ``restart`` on netlists from random and all-ones
+       start states, four-state reset simulation
+     - planned
+   * - R8
+     - With history macros on both edges, the east third held 67 of its
+       80 um in macros and left the interpolators two pockets at 81%
+       density, against 75% in the west band and 15% in the middle. Hold
+       buffers on the 1,356 SRAM inputs were not counted.
+     - medium
+     - History macros in one row along the north edge of the east zone,
+       with interpolators and egress below. Doppler units, twiddle tables
+       and sequencer in the middle. Room for hold buffers beside the pin
+       channels.
+     - floorplan check (utilization, macro placement), first placement's
+       density map
+     - planned
+   * - N1
+     - The core could sample ``cfg_addr`` and ``cfg_wdata`` before they
+       settled. They may settle 4.5 ns after the ``cfg_clk`` edge, but a
+       ``cfg_req`` synchronized straight into ``core_clk`` reaches the
+       core in about 1.6 ns. A glitch on ``cfg_req`` could start an
+       access, and the core still took requests during a configuration
+       reset.
+     - high
+     - The ``cfg_`` inputs are captured in ``cfg_clk`` registers, and the
+       request level is launched one cycle later from a ``cfg_clk`` flop
+       that ``cfg_rst_n`` clears. The held data's crossing has a bounded
+       delay.
+     - ``regs``, ``cfg_reset``, ``reset_xfer``, crossing bounds in the
+       timing sign-off
+     - planned
+   * - N2
+     - With isolated MBSFN subframes the depth reaches only 2, so the
+       t - 3 rule never correlated and the class always came from a
+       register. Its stated reason was also wrong, since (odd, 4) and the
+       next (even, 2) share a grid 1/3 ms apart, and (even, 2) and
+       (odd, 4) of one subframe 2/3 ms apart.
+     - high
+     - The same-grid predecessor at lag 1, 2 or 3 by RS position
+       ((even, 2), (odd, 4), (odd, 0)), each lag with its own thresholds.
+       Without a lag the last class is kept.
+     - ``doppler``
+     - planned
+   * - N3
+     - A register access that met a core reset had two outcomes. If done
+       had already been sampled, ``cfg_ack`` rose during the reset with
+       old data, and an acknowledged write was then cleared with nothing
+       to repeat it. Otherwise the access was repeated after the reset.
+     - medium
+     - A core-up flag in ``cfg_clk`` flops, cleared by the core reset. An
+       access that finds it low before its acknowledge is repeated once
+       the core is up, and ``cfg_ack`` does not rise during a core reset.
+       The request level falls with ``cfg_ack``, so an acknowledged
+       access is not repeated.
+     - ``core_reset``, ``reset_xfer``, ``reset_min``
+     - planned

@@ -1,0 +1,830 @@
+===========================
+Muskoka-CHEST specification
+===========================
+
+Muskoka-CHEST estimates the channel of LTE MBSFN subframes for one pair of
+receive antennas. For every reference-signal (RS) symbol it takes the 600
+pilots of each receive chain from the demodulator's FFT, removes their
+scrambling and takes them to the delay domain with a 1,024-point inverse
+transform. There a denoiser averages the power-delay profile across RS
+symbols, follows a noise floor along the delay axis and zeroes the taps
+below it. A forward transform returns the denoised pilots to the frequency
+domain. A Doppler estimator picks one of 16 Wiener weight sets, and a
+four-tap Wiener time interpolator sends an estimate of every subcarrier of
+the ten MBSFN-region symbols to the equalizer.
+
+The block ``chest`` is hardened flat in ASAP7 at 1.41 GHz (``core_clk``
+period 0.709 ns at the slow corner, 0.63 V and 100 C), with 14 single-port
+SRAMs and about 84,000 cells. The cell count is a plan figure until the
+first synthesis measures it. The parameter ``CHAINS`` gives the number of
+receive chains (1 or 2, default 2). Both chains see the same RS symbol at
+the same time, so they step together under one sequencer. Each chain has
+its own datapath and memories. The profile, the noise floor, the tap mask,
+the Doppler decision and the Wiener table are shared.
+
+The ports, the registers and the outcomes at the ports are specified in
+the *Muskoka-CHEST interface* document. This document gives the function,
+the arithmetic, the sequencing and the physical plan.
+
+
+Frame and pilot grid
+====================
+
+The frame uses the extended cyclic prefix at 15 kHz and 20 MHz, which gives
+1,200 subcarriers, six symbols per slot (83.3 us each) and 20 slots per
+frame. The first two symbols of an MBSFN subframe form the non-MBSFN region,
+so symbols 2 to 5 of the even slot and 0 to 5 of the odd slot carry MBSFN
+data. The RS symbols follow 3GPP TS 36.211, section 6.10.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RS symbol (slot, symbol)
+     - grid g
+     - target symbols
+     - same-grid predecessor
+     - lag
+     - distance
+   * - (even, 2)
+     - 0
+     - (even, 2) to (even, 5)
+     - (odd, 4) of the previous subframe
+     - 1
+     - 1/3 ms
+   * - (odd, 0)
+     - 1
+     - (odd, 0) to (odd, 3)
+     - (odd, 0) of the previous subframe
+     - 3
+     - 1 ms
+   * - (odd, 4)
+     - 0
+     - (odd, 4) and (odd, 5)
+     - (even, 2) of the same subframe
+     - 2
+     - 2/3 ms
+
+Pilot m (0 to 599) of an RS symbol sits on subcarrier k = 2m + g. The lag
+counts RS symbols back from the current one, t. The direct successor of an
+RS symbol is the next one in the order (ns, 2) to (ns + 1, 0) to
+(ns + 1, 4) to ((ns + 2) mod 20, 2), for even ns. A symbol tag is
+{slot[4:0], symbol[2:0]} with slot 0 to 19 and symbol 0 to 5.
+
+
+Formats and arithmetic
+======================
+
+- A sample word is 32 bits. I sits in bits 15:0 and Q in bits 31:16, each a
+  16-bit two's complement integer. Samples in the ports and in the
+  transform and history memories use this word.
+- The profile is 32-bit unsigned.
+- Wiener weights are signed Q1.14 in 16 bits (-2 to 2 - 2^-14).
+- Doppler thresholds are unsigned Q1.15 in 16 bits. The denoise threshold
+  is unsigned Q4.4 in 8 bits.
+- Rounding is half up, and a narrowing to 16 bits saturates. We write
+  ``rnd(v, k) = floor((v + 2^(k-1)) / 2^k)`` for k >= 1 (an arithmetic
+  shift after adding half), ``rnd(v, 0) = v``, and
+  ``sat16(v) = min(max(v, -32768), 32767)``.
+- Intermediate sums are exact. The widths below are derived so that no
+  sum wraps.
+- ``brev(v)`` is the 10-bit bit reversal of v.
+
+
+Passes and cycle budget
+=======================
+
+For RS symbol t the sequencer runs six passes. Both chains run the same
+pass in the same cycle. Each chain has two transform pairs of two
+256x64 banks each, pair A (banks 0 and 1) and pair B (banks 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - reads
+     - writes
+   * - ingress
+     - pilot port
+     - pair A
+   * - inverse transform
+     - A, B alternately
+     - B, A alternately, result in A
+   * - denoise
+     - pair A, profile
+     - pair B, profile
+   * - forward transform
+     - B, A alternately
+     - A, B alternately, result in B
+   * - Doppler
+     - pair B, history
+     - (class register)
+   * - output
+     - Wiener table, pair B, history
+     - estimate port, history (last sweep)
+
+The requirement is at most 17,000 cycles (12.05 us) from the last pilot of
+an RS symbol to its last estimate, with ``est_ready`` high, because the
+equalizer holds only two symbols. Each transform stage runs 512 butterflies
+per chain. With two butterflies per chain a stage takes 256 cycles of
+reads, followed by a drain until its last write lands, because the next
+stage reads what it writes. We allow 12 cycles for the drain, two for the
+registered SRAM read, eight for the butterfly pipeline (multiply, sum,
+round and saturate) and two for the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - cycles
+     - derivation
+   * - ingress tail
+     - 10
+     - last pilot through the descrambler to its word write
+   * - inverse transform
+     - 2,680
+     - 10 stages of 256 + 12
+   * - denoise
+     - 1,050
+     - 1,024 taps at one a cycle, 26 for the pipeline
+   * - forward transform
+     - 2,680
+     - as the inverse
+   * - Doppler
+     - 650
+     - 600 pilots at one a cycle, pipeline, 15 threshold compares, and
+       the output pass's weight read
+   * - output
+     - 4,820
+     - four sweeps of 1,200, 20 for the pipeline
+   * - total
+     - 11,890
+     - 5,110 cycles (30%) below the requirement
+
+One butterfly per chain would give stages of 512 + 12 cycles and a total of
+10 + 2 x 5,240 + 1,050 + 650 + 4,820 = 17,010 cycles, over the requirement,
+which is why each chain has two. The pipeline allowances are plan figures.
+The bound itself is to be measured by the testbench as
+``rs_latency_cycles`` in the run ``workload``.
+
+``pilot_ready`` rises for RS symbol t + 1 when the last sweep of t starts.
+Pair A is free by then, since the forward transform of t has ended. The pilots of t + 1 then fill pair A
+while that sweep runs. The inverse transform of t + 1 needs pair B, so it
+starts when the last sweep of t has ended. At one pilot a cycle the last
+pilot of t + 1 can arrive 600 cycles into a sweep of 1,220, so a queued
+symbol waits at most about 620 cycles and finishes in about 12,500. Stall
+cycles on ``est_ready`` add to the latency one for one and are outside the
+requirement.
+
+
+Ingress and descrambling
+========================
+
+Pilots are accepted at up to one a cycle. The rules that judge a pilot's
+tags, abandon a symbol and close it after the 600th pilot are given in the
+interface document (section Pilots with wrong tags).
+
+Each symbol's scrambling follows 3GPP TS 36.211, section 7.2, with the seed
+of section 6.10.2.1 and the pilot offset of section 6.10.2.2. With
+``N_ID`` the AREA_ID setting of the symbol's context (8 bits)::
+
+    c_init = 2^9 * (7*(ns + 1) + l + 1) * (2*N_ID + 1) + N_ID
+    x1(0) = 1, x1(1..30) = 0,   x2(i) = bit i of c_init
+    x1(n + 31) = x1(n + 3) ^ x1(n)
+    x2(n + 31) = x2(n + 3) ^ x2(n + 2) ^ x2(n + 1) ^ x2(n)
+    c(n) = x1(n + 1600) ^ x2(n + 1600)
+
+The largest seed, at ns = 19, l = 5 and N_ID = 255, is 38,198,527, which
+fits in 26 bits. Pilot m uses the sequence pair m + 30, that is
+a = c(2(m + 30)) and b = c(2(m + 30) + 1), and sa = 1 - 2a, sb = 1 - 2b.
+The generator is brought forward from n = 0 to n = 1,660 by a fixed GF(2)
+matrix on x2. The forwarded x1 is a constant, so the first pilot needs no
+wait. The generator then steps two positions per pilot.
+
+The descrambled sample of each chain is x multiplied by the conjugate of
+the QPSK pilot and scaled by 1/sqrt(2)::
+
+    yI = sat16(rnd(sa*xI + sb*xQ, 1))
+    yQ = sat16(rnd(sa*xQ - sb*xI, 1))
+
+The sums lie in -65,536 to 65,536, so after rounding the result lies in
+-32,768 to 32,768. Only 32,768 needs the saturation. It arises when a
+component of x is -32,768 and the signs line up, for example sa = sb = -1
+with xI = -32,768 and xQ = -32,767 or below.
+
+Pilot m goes to position brev(m) of pair A. Pilots 2j and 2j + 1 land at
+positions brev(2j) and brev(2j) + 512, which share one word, so they are
+written together in one whole-word write. A complete symbol writes all
+positions brev(m) with m < 600. The other 424 positions are never written,
+and the first stage of the inverse transform reads them as zero.
+
+
+Transforms
+==========
+
+Memory layout
+-------------
+
+A transform array has positions 0 to 1,023, each holding a sample word.
+Positions i and i + 512 (i < 512) share word i, the low 32 bits holding
+position i and the high 32 bits position i + 512. Word i lives in bank
+i[0] xor i[8] of its pair, at address i[8:1]. The macros have no write
+mask, so all writes in the block are whole words.
+
+Algorithm
+---------
+
+Both transforms use the transposed constant-geometry radix-2 form, with
+bit-reversed input and natural output. Stage s (0 to 9) reads array X and
+writes array Y in the other pair. For n = 0 to 511, with
+``e = n & ~((1 << (9 - s)) - 1)`` (the top s bits of the 9-bit n)::
+
+    a = X[2n], b = X[2n + 1]
+    W = (C[e], dir * S[e])          dir = -1 forward, +1 inverse
+    Tre = bI*C[e] - bQ*(dir*S[e])
+    Tim = bI*(dir*S[e]) + bQ*C[e]
+    Y[n]       = (sat16(rnd(aI*2^14 + Tre, r)), sat16(rnd(aQ*2^14 + Tim, r)))
+    Y[n + 512] = (sat16(rnd(aI*2^14 - Tre, r)), sat16(rnd(aQ*2^14 - Tim, r)))
+
+with r = 15 in the inverse transform and r = 14 in the forward transform.
+The twiddles come from one quarter-wave table::
+
+    Q[k] = floor(16384 * sin(2*pi*k/1024) + 0.5),   k = 0..256
+    e = 0..256:    S[e] = Q[e],        C[e] = Q[256 - e]
+    e = 257..511:  S[e] = Q[512 - e],  C[e] = -Q[e - 256]
+
+The inverse transform runs its ten stages A to B, B to A and so on, and
+ends in A. The forward transform starts in B and ends in B. In the first
+stage of the inverse, a position whose bit-reversed index is 600 or more
+is read as zero.
+
+Scaling and value ranges
+------------------------
+
+The inverse transform scales by one half in each stage, so its result is
+the inverse DFT with the factor 1/1,024. The forward transform has a gain
+of one in each stage, so its result is the DFT. The two together have a
+gain of one, apart from the tap mask and the descrambler's 1/sqrt(2).
+
+- Twiddles lie in -16,384 to 16,384 (16-bit signed). The largest
+  ``|C[e]| + |S[e]|`` is 23,170, at e = 127 to 129 and 383 to 385.
+- Each product is at most 2^29 in magnitude. ``|Tre|`` and ``|Tim|``
+  are at most 32,768 x 23,170 = 759,234,560, below 2^30.
+- ``a*2^14`` is at most 2^29 in magnitude, so each butterfly sum is at most
+  1,296,105,472 in magnitude and fits a 32-bit signed word exactly.
+- After the shift the inverse gives at most 39,554 and the forward at most
+  79,108, so both saturate.
+- In the inverse a complex magnitude grows by no more than rounding and
+  the twiddle's excess over one (at most 4 x 10^-5), so saturation acts
+  only on inputs near full scale. The descrambled samples have a magnitude
+  of at most about 32,768. In the forward transform a magnitude can double per
+  stage, and saturation acts wherever the kept taps add up beyond full
+  scale.
+
+Schedule and memory accesses
+----------------------------
+
+Each chain has two butterflies, which take n and n + 256 (n = 0 to 255) in
+the same cycle. They read words 2n and 2n + 1 of the source pair, which lie
+in banks n[7] and not n[7] at address n[7:0]. Butterfly n takes the low
+halves and butterfly n + 256 the high halves. They write word n
+= {Y[n + 512], Y[n]} to bank n[0] at address {0, n[7:1]}, and word n + 256
+= {Y[n + 768], Y[n + 256]} to bank not n[0] at address {1, n[7:1]}. No bank
+sees two accesses in one cycle. Both
+chains use the same addresses and twiddles in the same cycle. A stage may
+start reading once the previous stage's last write has landed.
+
+
+Denoiser and noise floor
+========================
+
+The denoise pass reads the taps d = 0 to 1,023 of the inverse result in
+delay order (natural order in pair A), both chains in step, one tap a
+cycle.
+
+Profile
+-------
+
+The tap power is summed over the chains::
+
+    p(d) = min(h0I^2 + h0Q^2 + h1I^2 + h1Q^2, 2^32 - 1)
+
+With ``CHAINS`` = 1 only chain 0's terms enter. The sum reaches 2^32 only
+when all four components are -32,768, which is the one case the clamp
+changes. The profile P holds 1,024 taps of 32 bits in ``prof_ram``, tap d
+in word d >> 2 at bits 32(d & 3) + 31 to 32(d & 3). The pass reads one
+profile word and writes one back every four cycles. After any restart the
+profile is not valid, and the first pass loads it without averaging::
+
+    not valid:  P'(d) = p(d)
+    valid:      P'(d) = P(d) + floor((p(d) - P(d)) / 2^alpha)
+
+with alpha = DENOISE.ALPHA (0 to 7). The difference is an exact 33-bit
+signed value and the division is an arithmetic shift. P'(d) lies between
+P(d) and p(d), so it fits 32 bits unsigned. P' is written back, and after
+the pass the profile is valid.
+
+Noise floor
+-----------
+
+::
+
+    x(d) = min(P'(d) >> q, 2^21 - 1)       q = DENOISE.XSHIFT (0 to 15)
+    N(-1) = 0
+    N(d) = N(d - 1) + x(d) - (N(d - 1) >> s)       s = DENOISE.S (4 to 7)
+    keep tap d  if  16 * x(d) > T * (N(d - 1) >> s)    T = DENOISE.THRESH
+
+N is 28 bits and cannot overflow. Let X = 2^21 - 1 and
+B = 2^(21 + s) - 1. The step ``f(N) = N - (N >> s) + x`` does not decrease
+as N grows, because N >> s grows by at most one when N grows by one. So if
+N <= B, then f(N) <= f(B) with x = X, and::
+
+    f(B) = (2^(21+s) - 1) - (2^21 - 1) + (2^21 - 1) = B
+
+Since N(-1) = 0 <= B, all N(d) are at most B, which is at most 2^28 - 1
+for s up to 7. N also stays at or above zero, because N - (N >> s) >= 0.
+The result always lies in 0 to 2^28 - 1, so the three-term sum can be
+formed modulo 2^28 (in carry-save form, for example) and is still exact. The
+compare takes 25 bits on the left and 29 bits on the right (T at most 255,
+N >> s at most 2^21 - 1).
+
+The recursion completes in one cycle, from x registered. The default
+XSHIFT of 11 maps the full 32-bit profile onto 21 bits without clamping.
+Its registers form one placement cluster beside ``prof_ram``. The loop is
+expected to be the block's tightest path and to need SLVT cells. Its slack at
+the slow corner, with OCV, and the skew between its registers are to be
+measured on the routed design.
+
+Mask
+----
+
+A kept tap is written unchanged to pair B at position brev(d), and any
+other tap as zero. Taps 2j and 2j + 1 go to positions brev(2j) and
+brev(2j) + 512 and are written together, so each word of pair B is
+written once. Both chains apply the same mask.
+
+
+Doppler estimator
+=================
+
+Let H_t(c, m) be the forward result at position m < 600 of chain c, in
+pair B. The history memory holds H of the last three RS symbols. The pass
+correlates H_t with the same chain's H of the predecessor on the same
+pilot grid, at a lag L set by t's RS position and available only if t's
+depth (section Restarts and symbol context) reaches L:
+
+- (even, 2) uses lag 1 if depth >= 1,
+- (odd, 4) uses lag 2 if depth >= 2,
+- (odd, 0) uses lag 3 if depth >= 3.
+
+A predecessor on the other grid is not used. Its pilots sit half a
+pilot spacing (15 kHz) away, and a midpoint there would read delay spread
+as Doppler (a static path at 5 us already lowers the ratio to 0.89).
+With these lags an isolated MBSFN subframe, whose depths are 0, 1 and 2,
+still gets a Doppler decision at (odd, 4). With a lag L, over both chains
+and m = 0 to 599::
+
+    C = sum(aI*bI + aQ*bQ),  P = sum(aI^2 + aQ^2),  a = H_t, b = H_(t-L)
+    Cs = C >> 16,  Ps = P >> 16          (arithmetic shifts)
+    below_i = (Cs * 2^15 < TH_L[i] * Ps)  for i = 0..14
+    class = number of i with below_i
+
+TH_L[i] are the 15 unsigned Q1.15 thresholds of lag L. Each term is at most
+2^31 in magnitude and there are 1,200 of them, so C fits 43 bits signed and
+P 42 bits unsigned. Cs takes 27 bits and Ps 26, and the compare fits
+43 bits signed. With thresholds falling in i, a higher class means a
+lower correlation and a higher Doppler. Each lag has its own threshold set,
+because the correlation at a given Doppler falls faster at a longer lag.
+The first zero of the correlation bounds the usable range, at about
+1,150 Hz for lag 1, 570 Hz for lag 2 and 380 Hz for lag 3.
+
+After a decision the block keeps class_last = class and sets class_valid.
+Without a lag the class is class_last if class_valid is set, and else
+DOPPLER.DEFAULT_CLASS, and class_last takes that class. class_valid is
+cleared by a core reset and by a restart from CTRL.RESTART, and by no other
+restart, so the class carries across gaps between MBSFN subframes.
+
+
+Wiener interpolation and output
+===============================
+
+For each target symbol of t, at offset o = l' - l from t's symbol l, one
+sweep sends k = 0 to 1,199 in order, both chains in the same beat, tagged
+with the target's {ns, l'} and k. The weights come from ``wien_ram`` at
+word address {class[3:0], depth[1:0], o[1:0]}, one word per target, with
+w_j = bits 16j + 15 to 16j of the word (signed Q1.14, j = 0 to 3).
+
+For j = 0 to 3, symbol t - j lies on grid g_j, and G_j(k) is taken from
+H_(t-j) as follows:
+
+- if k - g_j is even, G_j(k) = H_(t-j)((k - g_j)/2),
+- else G_j(k) is the midpoint of the pilots at k - 1 and k + 1, that is
+  rnd(H(mL) + H(mR), 1) for each component, with mL = (k - 1 - g_j)/2
+  and mR = mL + 1,
+- an edge subcarrier with one neighbour (k = 1,199 on grid 0, k = 0 on
+  grid 1) copies that neighbour.
+
+The midpoint's sum lies in -65,536 to 65,534, so it fits 16 bits after
+rounding. For j greater than the depth the datapath forces both w_j and
+G_j to zero, whatever the memories hold, so stale or never-written history
+cannot reach an estimate, not even as an unknown in simulation. Each
+component of the estimate is::
+
+    est = sat16(rnd(w0*G0 + w1*G1 + w2*G2 + w3*G3, 14))
+
+The weights are real, so I and Q are filtered separately. Each product is
+at most 2^30 in magnitude and the sum fits 34 bits signed. The filter is
+causal because the equalizer holds only two symbols.
+
+H_t comes from pair B and H_(t-j) from the history memory. Each chain has
+two 256x128 history banks. Estimate m of the symbol in slot v (0 to 2)
+lies in word L = 150v + (m >> 2), bank L[8], address L[7:0], at bits
+32(m & 3) + 31 to 32(m & 3). Three slots fill 450 of the 512 words. If t
+writes slot v then t - j lies in slot (v - j) mod 3. During the last sweep
+H_t overwrites H_(t-3) in slot v, each word after the sweep's last read of
+it, and the slot advances by one for the next symbol.
+
+
+Restarts and symbol context
+===========================
+
+Depth is the number of valid older RS symbols behind t (0 to 3). At each
+symbol's first accepted pilot the block restarts if any of these holds:
+
+- it is the first symbol since a core reset,
+- a tag error occurred since the previous first pilot,
+- it is not the direct successor of the previous accepted symbol (a
+  non-MBSFN subframe came between, for example),
+- its AREA_ID differs from the previous symbol's,
+- more than GAP_LIMIT core cycles have passed since the previous symbol's
+  first pilot (the counter saturates at 2^24 - 1),
+- CTRL.RESTART was written since the previous first pilot.
+
+A restart sets depth to 0 and marks the profile not valid. Otherwise depth
+is min(previous depth + 1, 3). The default GAP_LIMIT of 2^21 cycles
+(1.49 ms) lies well above the 1/3 ms between RS symbols of consecutive
+subframes and catches a skipped frame that arrives with successor tags. A
+symbol abandoned for a tag error still counts as the previous symbol for
+the successor, area and gap checks, and the pending tag error restarts the
+next one in any case.
+
+Every symbol carries its own context, made of the active settings at its
+first pilot, its depth and its class. The settings that span several
+registers take effect only through COMMIT, and the copy waits while a
+symbol is between its first pilot and the end of its Doppler pass, so a
+symbol never sees half of an update. At most one symbol is inside that
+window at a time, because the next first pilot needs ``pilot_ready``,
+which rises only at the previous symbol's last sweep. The output pass uses
+only the depth and class, which the sequencer holds for the symbol.
+
+
+Resets
+======
+
+Each domain has its own reset, ``core_rst_n`` and ``cfg_rst_n``, active
+low. Each is asserted asynchronously at its port and released through a
+two-flop synchronizer in its own domain. In ``scan_mode`` the
+synchronizers are bypassed and each reset follows its port.
+
+A core reset alone does the following:
+
+- ``pilot_ready`` and ``est_valid`` fall at once, and no transfer happens
+  on either link until the reset has been released,
+- the symbols in flight are dropped, with no further estimates,
+- depth, class_valid, profile-valid and the pending restart flags are
+  cleared, so the next symbol restarts,
+- the registers return to their reset values,
+- memory contents are kept but not trusted. History and profile are
+  masked by the restart. A word being written as the reset asserts may be
+  damaged, so software writes the Wiener table again after a core reset,
+- a register access that has not been acknowledged is performed again
+  once the core is up, and ``cfg_ack`` does not rise while ``core_rst_n``
+  is low.
+
+The register bridge keeps a core-up flag in two ``cfg_clk`` flops, cleared
+asynchronously by ``core_rst_n`` and released two ``cfg_clk`` edges after
+it. If the bridge finds the flag low at an edge while an access is out, it
+drops the request level, waits until the flag is high and it has seen the
+done level low, and then launches the same access again. The core performs
+it after its reset, and ``cfg_ack`` rises only on the done of that access.
+The request level falls at the edge that raises ``cfg_ack``, so a core
+reset after that edge finds no request and an acknowledged access is not
+repeated.
+
+A configuration reset alone clears ``cfg_ack`` at once, with the
+configuration-side state and the request level that goes to the core. The
+core domain runs on. An access that the core has already taken is
+performed once, and the configuration side waits for the done level to
+fall before it takes the next access. The interface document gives the
+outcome of each reset against each transfer.
+
+Minimum length
+--------------
+
+Each reset must be held for at least 40 ns, four ``cfg_clk`` cycles.
+
+- Core reset. The core must not leave reset while the request level of an
+  interrupted access is still high, or it would perform that access once
+  more before the bridge launches it again. The bridge sees the core-up
+  flag low at the first ``cfg_clk`` edge after the assertion, or at the
+  second if the assertion falls inside the first edge's setup window, and
+  drops the request level there. The core's synchronizer sees the drop
+  after a further 0.709 ns of path and two ``core_clk`` edges, so the
+  request is gone about 23 ns after the assertion. The core's own reset
+  synchronizer adds two ``core_clk`` edges after the release, so a reset
+  of 40 ns leaves about 18 ns to spare. The done level falls within two
+  ``core_clk`` edges of the assertion and stays low until the relaunched
+  access completes, so the bridge, which relaunches only after it has seen
+  done low, cannot take a stale done. In the core, 40 ns is
+  56 ``core_clk`` cycles. The first edge after an asynchronous assertion
+  may meet the reset inside the setup window, and a gated register needs
+  one more edge for its gate to open, so all core registers are cleared
+  from the third edge on, long before the end.
+- Configuration reset. The request level is cleared asynchronously at the
+  assertion. The core sees it low within three ``core_clk`` cycles (2.1 ns)
+  and finishes an access that it has taken within a further ten or so
+  (with the wait for a free memory cycle), so done falls within about
+  10 ns. The reset's four periods and the two edges of its own release
+  leave done low for at least three ``cfg_clk`` edges before the
+  configuration side runs again, so its done synchronizer holds the true
+  level. The configuration-side registers also get at least three edges
+  inside the reset, enough from any start state.
+
+Both resets together need no more, since each clears its own domain and
+the longer of the two derivations above holds for both.
+
+
+Clocks and constraints
+======================
+
+The mode ``func`` times ``core_clk`` at 0.709 ns and ``cfg_clk`` at 10 ns.
+The two are asynchronous and are timed apart, and each crossing has a
+bounded ``set_max_delay`` with a written reason. Setup uncertainty is
+21 ps, hold uncertainty 8 ps, and a 5% OCV derate applies to all paths.
+Inputs are driven by a BUFx4_ASAP7_75t_L and outputs drive 10 fF.
+
+Port budgets
+------------
+
+The demodulator and the equalizer sit on the same balanced ``core_clk``
+tree, so port delays are taken against the mean clock arrival at the
+block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - left inside
+     - derivation
+   * - ``pilot_*`` inputs, ``est_ready``
+     - 280 ps
+     - about 400 ps
+     - 709 - 280 - 21 = 408 ps to the first register's setup
+   * - ``est_*`` outputs, ``pilot_ready``
+     - 355 ps
+     - about 330 ps
+     - 709 - 355 - 21 = 333 ps from the register's clock pin
+   * - ``cfg_*``
+     - 4.5 ns each way
+     - about 5.5 ns
+     - on ``cfg_clk``
+
+A port register whose clock arrives away from the mean loses that
+difference from its budget, up to half the skew. For this reason the
+``pilot_`` and ``est_`` outputs come straight from a register (only
+``pilot_ready`` and ``est_valid`` pass one gate with the reset), and both
+ready inputs are taken by skid buffers. ``cfg_req``, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` go only to ``cfg_clk`` registers, and ``cfg_ack`` and
+``cfg_rdata`` come from them.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - bound
+     - reason
+   * - request level, ``cfg_clk`` flop to core synchronizer
+     - 0.709 ns
+     - keeps the synchronizer's resolution time
+   * - done level, core flop to ``cfg_clk`` synchronizer
+     - 0.709 ns
+     - as above
+   * - captured ``cfg_write``, ``cfg_addr``, ``cfg_wdata`` to the core
+     - 5 ns
+     - loaded one ``cfg_clk`` period (10 ns) before the request level
+       rises, and sampled by the core at least two ``core_clk`` edges
+       after it arrives
+   * - core read data to the ``cfg_clk`` capture register
+     - 5 ns
+     - loaded no later than the edge that raises done, and captured at
+       least one ``cfg_clk`` period after done reaches the synchronizer
+   * - reset ports to their asynchronous clears and output gates
+     - 0.709 ns
+     - bounds how fast an assertion takes hold, since the release
+       is synchronized
+
+The mode ``shift`` runs both clocks at 10 ns from the tester, holds
+``scan_mode`` and ``scan_en`` high by case analysis, and gives the scan
+ports 40% of the period each way.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The core is a rectangle at 3:2, wider than tall, at 63% utilization
+(cells, taps and macros over the core area). The macros are fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``xf_ram``, ``wien_ram``
+     - fakeram_256x64
+     - 16.72 x 42
+     - 9
+     - 6,320
+   * - ``hist_ram``, ``prof_ram``
+     - fakeram_256x128
+     - 16.72 x 84
+     - 5
+     - 7,022
+   * - total
+     -
+     -
+     - 14
+     - 13,342
+
+The macro area is 9 x 16.72 x 42 + 5 x 16.72 x 84 = 13,342 um2. The plan
+takes about 11,000 um2 of cells (84,000 cells at about 0.13 um2 each), so
+the core area is (11,000 + 13,342) / 0.63 = 38,640 um2, or about
+240 x 160 um at 3:2.
+
+**The core size is set from the cell count of the first synthesis, which
+is to be entered here with the resulting width and height.**
+
+The first synthesis also settles ``CHAINS``. It takes whichever of 1 and 2
+gives a count nearer 84,000, and a count over about 110,000 sets it to 1.
+With ``CHAINS`` = 1 the block keeps the shared units and about 45,000
+cells.
+
+Placement
+---------
+
+Data flows west to east. The SRAM signal pins lie along one long side of
+each macro (on M4), and the macros block M1 to M4 only, so M5 to M7 pass
+over them.
+
+- West edge, middle: the ``pilot_`` pins, ingress and the Gold generator.
+- West zone (x up to about 105 um): each chain's four transform macros
+  stand in a row along its edge, chain 0 north and chain 1 south, flush
+  with the core edge and mirrored in pairs so that two macros share one pin
+  channel. A row of four is 67 um of macros plus two channels. The
+  butterflies fill the band between the rows, 160 - 2 x 42 = 76 um high.
+- Middle (x from about 105 to 163 um): ``prof_ram`` on the north edge with the
+  denoiser and the noise-floor cluster below it, ``wien_ram`` on the south
+  edge beside the register bridge, and between them both Doppler units,
+  the twiddle tables and the sequencer.
+- East zone: the four history macros in one row along the north edge, as
+  two mirrored pairs (67 um of macros and two channels, about 77 um). Two
+  84 um macros cannot stand one above the other in 160 um. Both
+  interpolators and the egress lie below the row, and the ``est_`` pins on
+  the lower half of the east edge.
+- South edge, in the gaps between macros: ``cfg_`` ports, both clocks,
+  both resets and the ``scan_`` ports.
+
+``prof_ram`` and ``wien_ram`` serve both chains, so their connections to
+each chain's half pass through one extra register stage at each end. The
+pipeline allowances of the cycle budget include it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins (``CHAINS`` = 2)
+   * - west, middle
+     - ``pilot_``
+     - 85
+   * - east, lower half
+     - ``est_``
+     - 85
+   * - south
+     - ``cfg_`` (83), clocks and resets (4), ``scan_`` (34)
+     - 121
+
+Hold repair on the 1,356 SRAM inputs (9 x 75 + 5 x 139, less the 14 clock
+pins) adds buffers beside the pin channels that the cell count leaves out.
+The plan reserves room for 1,500 to 4,000 of them. The number is to be
+measured after the first clock tree.
+
+
+Power grid
+==========
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh, which joins
+the standard-cell rails through straps on M5 to M7 and reaches the SRAMs'
+M4 power pins through macro grids over each macro. Static IR drop is at
+most 3% per rail, 18.9 mV at 0.63 V for VDD and for VSS alike. For the
+analysis a 256x64 macro draws 3 mW and a 256x128 5 mW, 52 mW for all 14.
+The logic's share is to be measured from the activity of the run
+``workload``. The strap pitch follows from the first IR analysis.
+
+
+Clock tree
+==========
+
+``core_clk`` enters at the middle of the south edge. The tree keeps
+insertion delay at or under 380 ps and skew at or under 60 ps, so that it
+balances with the demodulator and the equalizer. We build it for 330 ps and
+40 ps, leaving 50 ps and 20 ps for routing and ECOs. With 5% OCV the part
+of the tree that a launch and a capture do not share costs up to 10% of its
+delay in setup margin, 33 ps at 330 ps, so the tree branches late and the
+SRAM clock pins join the register tree at the same depth as the registers
+next to them. ``cfg_clk`` drives about a hundred registers near the south
+edge and is held to the same limits. Measured insertion and skew are to be
+recorded from the routed design.
+
+
+Scan and clock gating
+=====================
+
+Each unit has a clock gate (ICGx1_ASAP7_75t_L) on its activity enable, and
+synthesis adds gates on register groups. All gates open on ``scan_en``.
+All flip-flops are scan flops on 16 chains whose lengths differ by
+at most one. The chains are stitched by location after the first global
+placement, with a lockup latch wherever a chain passes from one clock to
+the other. The chain length follows from the flop count of the first
+synthesis and is to be measured. ``scan_out`` is tied low in the RTL and
+``scan_in`` unread, until the stitching connects them.
+
+
+Cells and threshold voltages
+============================
+
+LVT is the main flavour and has no limit. SLVT stays at or under 35% of
+cells, for standby leakage, and is used only on paths that miss in LVT,
+chiefly the noise-floor loop and the butterflies' SRAM read paths. The
+share is to be measured after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells, both chains
+   * - butterflies (4) and twiddle tables
+     - 26,000
+   * - transform memory interfaces
+     - 5,000
+   * - ingress and Gold generator
+     - 2,500
+   * - denoiser and noise floor
+     - 5,500
+   * - Doppler
+     - 11,500
+   * - interpolators and history interfaces
+     - 23,500
+   * - registers, bridge, sequencer, egress
+     - 7,000
+   * - total
+     - about 81,000
+
+The table sums to about 81,000 cells. The rest of the planned 84,000 is
+left for clock gates, synchronizers and the logic that synthesis adds.
+
+
+Verification
+============
+
+A bit-exact model of this document comes before the RTL. The self-checking
+testbench is written from this document and the interface document by an
+author other than the RTL's, and checks each estimate against the model.
+It prints two figures:
+
+- ``rs_latency_cycles``, the largest over the RS symbols of the run
+  ``workload`` of the cycles from a symbol's last accepted pilot to the
+  last accepted estimate of its output pass, with ``est_ready`` high
+  (at most 17,000),
+- ``est_bubble_cycles``, the cycles inside a sweep with ``est_ready`` high
+  and ``est_valid`` low (zero).
+
+The planned runs are ``workload``, ``stall``, ``tags``, ``restart``,
+``regs``, ``doppler``, ``extreme``, ``core_reset``, ``cfg_reset``,
+``reset_min`` and ``reset_xfer``. Each run is selected by ``+test=NAME``.
+Besides the testbench, a short four-state simulation checks that no
+control output is unknown after reset, and a scan shift simulation passes
+a pattern through every chain. The design review lists which run covers
+which case. No run has been made
+yet, so no figure is given here.

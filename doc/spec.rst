@@ -826,5 +826,39 @@ The planned runs are ``workload``, ``stall``, ``tags``, ``restart``,
 Besides the testbench, a short four-state simulation checks that no
 control output is unknown after reset, and a scan shift simulation passes
 a pattern through every chain. The design review lists which run covers
-which case. No run has been made
-yet, so no figure is given here.
+which case. Figures of the runs are kept in the run records.
+
+Test inputs
+-----------
+
+Each run reads two files from ``tests/cases/NAME/``, written by the model's
+case generator. Every line is one 128-bit word in hexadecimal.
+
+``events.hex`` holds the stimulus in order. Bits 127:124 give the kind.
+
+===== ================ =====================================================
+kind  event            fields
+===== ================ =====================================================
+0     end
+1     pilot beat       123:108 idle cycles before the beat, 107 last pilot
+                       of a symbol, 106:99 symbol tag, 98:88 subcarrier,
+                       63:0 data (chain 1 in 63:32)
+2     register write   79:64 address, 31:0 data
+3     register read    79:64 address, 63:32 mask, 31:0 expected data
+4     idle             31:0 core cycles without pilots
+5     drain            wait until every estimate listed so far is received
+6     core reset       31:0 length in ns
+7     cfg reset        31:0 length in ns
+8     both resets      31:0 length in ns
+===== ================ =====================================================
+
+A register access completes (``cfg_ack`` seen, ``cfg_req`` dropped,
+``cfg_ack`` low again) before the next event starts.
+
+``expect.hex`` holds one estimate a line: 127:120 segment, 119 last
+estimate of an RS symbol's output pass, 118 first estimate of a sweep,
+117 last estimate of a sweep, 106:99 symbol tag, 98:88 subcarrier and
+63:0 data. The segment advances at every core reset. At that point the
+estimates still expected from earlier segments are dropped, because the
+symbol in flight is discarded, and those received before the reset must
+have matched in order.

@@ -44,6 +44,7 @@ module chest_cfg_bridge (
   } cfg_state_t;
 
   cfg_state_t cfg_state;
+  logic       ack_q;
   logic       core_up;
   logic       done_low_sync;
   logic       done_seen;
@@ -77,11 +78,11 @@ module chest_cfg_bridge (
   end
 
   // handshake
-  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+  always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_state     <= CFG_IDLE;
       request_level <= 1'b0;
-      cfg_ack       <= 1'b0;
+      ack_q         <= 1'b0;
       cfg_rdata     <= '0;
     end else begin
       case (cfg_state)
@@ -101,9 +102,12 @@ module chest_cfg_bridge (
             request_level <= 1'b0;
             cfg_state     <= CFG_RETRY;
           end else if (done_seen) begin
-            cfg_rdata <= held_rdata;
-            cfg_ack   <= 1'b1;
-            cfg_state <= CFG_ACK;
+            // The request falls with the ack, so a core reset during the ack phase
+            // cannot make the core perform the acknowledged access again.
+            cfg_rdata     <= held_rdata;
+            ack_q         <= 1'b1;
+            request_level <= 1'b0;
+            cfg_state     <= CFG_ACK;
           end
         end
 
@@ -113,9 +117,8 @@ module chest_cfg_bridge (
 
         CFG_ACK: begin
           if (!cfg_req) begin
-            cfg_ack       <= 1'b0;
-            request_level <= 1'b0;
-            cfg_state     <= CFG_IDLE;
+            ack_q     <= 1'b0;
+            cfg_state <= CFG_IDLE;
           end
         end
 
@@ -123,6 +126,9 @@ module chest_cfg_bridge (
       endcase
     end
   end
+
+  // The ack falls at once when the cfg reset asserts, ahead of the synchronous clear.
+  assign cfg_ack = ack_q & cfg_rst_n;
 
   // ======================================================================
   // CORE_CLK DOMAIN

@@ -1,0 +1,9 @@
+// Simulation model of the kit inverter used in the reset bypass.
+module INVx1_ASAP7_75t_L (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
+
+endmodule

@@ -1,0 +1,95 @@
+DESIGN := chest
+BUILD ?= build/chest
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+SDC_FUNC := constraints/chest_func.sdc
+SDC_SHIFT := constraints/chest_shift.sdc
+SDC := $(SDC_FUNC) $(SDC_SHIFT) constraints/chest_crossings.tcl
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_PLACE := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+FLOW_CTS := $(FLOW_COMMON) flow/cts.tcl flow/report.tcl
+FLOW_GRT := $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl
+FLOW_ROUTE := $(FLOW_COMMON) flow/route.tcl flow/report.tcl
+
+include $(wildcard tools/*.mk)
+.DEFAULT_GOAL := place
+
+.PHONY: all synth floorplan place cts grt route gds check-floorplan image clean-flow FORCE
+all: place
+
+# Every stage reruns when the content of its inputs changes, and only then: the stamp is rewritten only when the
+# sum over its files and settings differs from the one it holds.
+define inputs_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+$(BUILD)/stamps/synth: FORCE
+	$(call inputs_stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(SYNTH_SETTINGS))
+
+$(BUILD)/stamps/floorplan: $(NETLIST) FORCE
+	$(call inputs_stamp,$(NETLIST) $(SDC) $(FLOW_FLOORPLAN) tools/flow.mk,$(PNR_SETTINGS))
+
+$(BUILD)/stamps/place: $(BUILD)/2_floorplan.odb FORCE
+	$(call inputs_stamp,$(BUILD)/2_floorplan.odb $(SDC) $(FLOW_PLACE) tools/flow.mk,$(PNR_SETTINGS))
+
+$(BUILD)/stamps/cts: $(BUILD)/3_place.odb FORCE
+	$(call inputs_stamp,$(BUILD)/3_place.odb $(SDC) $(FLOW_CTS) tools/flow.mk,$(PNR_SETTINGS))
+
+$(BUILD)/stamps/grt: $(BUILD)/4_cts.odb FORCE
+	$(call inputs_stamp,$(BUILD)/4_cts.odb $(SDC) $(FLOW_GRT) tools/flow.mk,$(PNR_SETTINGS))
+
+$(BUILD)/stamps/route: $(BUILD)/5_grt.odb FORCE
+	$(call inputs_stamp,$(BUILD)/5_grt.odb $(BUILD)/5_grt.guide $(SDC) $(FLOW_ROUTE) tools/flow.mk,$(PNR_SETTINGS))
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/6_route.odb
+
+$(NETLIST): $(BUILD)/stamps/synth
+	$(run_synth)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call run_stage,floorplan,2_floorplan)
+
+$(BUILD)/3_place.odb: $(BUILD)/stamps/place
+	$(call run_stage,place,3_place)
+
+$(BUILD)/4_cts.odb: $(BUILD)/stamps/cts
+	$(call run_stage,cts,4_cts)
+
+$(BUILD)/5_grt.odb: $(BUILD)/stamps/grt
+	$(call run_stage,global_route,5_grt)
+
+$(BUILD)/6_route.odb: $(BUILD)/stamps/route
+	$(call run_stage,route,6_route)
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/6_final.gds: $(BUILD)/6_route.odb scripts/def_to_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/6_route.def -rd top=$(DESIGN) \
+	    -rd out_file=$@ -r scripts/def_to_gds.py > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+
+# CHECKS AND PICTURES
+check-floorplan: $(BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl \
+	    --chains $(BUILD)/reports/3_place/scan_chains.txt
+
+image: $(BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/3_place.def IMAGE_OUT=$(BUILD)/reports/3_place/place \
+	    openroad -exit -no_splash -no_init -log $(BUILD)/logs/image.log scripts/save_image.tcl
+
+clean-flow:
+	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def

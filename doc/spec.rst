@@ -669,13 +669,18 @@ takes about 11,000 um2 of cells (84,000 cells at about 0.13 um2 each), so
 the core area is (11,000 + 13,342) / 0.63 = 38,640 um2, or about
 240 x 160 um at 3:2.
 
-**The core size is set from the cell count of the first synthesis, which
-is to be entered here with the resulting width and height.**
+The core size is set from the first synthesis at full size, which gave
+67,392 cells with 10,777 um2 of cell area. With about 550 um2 of tap cells
+the floorplan script sizes the core to 246.24 x 164.16 um (40,423 um2) on
+the placement grid, for 62.8% utilization. The script computes this from
+the netlist at every run, so a later synthesis moves the core with it
+(run record 001).
 
 The first synthesis also settles ``CHAINS``. It takes whichever of 1 and 2
 gives a count nearer 84,000, and a count over about 110,000 sets it to 1.
-With ``CHAINS`` = 1 the block keeps the shared units and about 45,000
-cells.
+At 67,392 cells ``CHAINS`` = 2 is the nearer value, since one chain keeps
+the shared units but removes about half of the datapath, so ``CHAINS``
+stays 2. A synthesis with ``CHAINS`` = 1 was not run.
 
 Placement
 ---------

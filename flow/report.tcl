@@ -9,6 +9,10 @@ foreach corner {ss ff} {
 }
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 1 > $reports/hold_paths.rpt
+# The check runs with scan_en held as sign-off holds it, since the flow leaves it free.
+set_case_analysis 0 [get_ports scan_en]
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $reports/check_setup.rpt
+unset_case_analysis [get_ports scan_en]
 report_tns -digits 1 > $reports/tns.rpt
 report_wns -digits 1 >> $reports/tns.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/drv.rpt

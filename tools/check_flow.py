@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import pathlib
+import re
+import sys
+
+LATE_STAGES = ["3_place", "4_cts", "5_grt", "6_route"]
+DROPPED = re.compile(r"STA-3294|\bis dropped\b|\bnot found\b|matches nothing")
+FLOW_SLACK = re.compile(r"^FLOW 6_route: setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps")
+FLOW_UNROUTED = re.compile(r"^FLOW 6_route: unrouted nets (\d+)")
+ROUTER_VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+GRID_CONNECTED = re.compile(r"PSM-0040\] All shapes on net (\w+) are connected")
+
+
+def pending_keys(path):
+    keys = []
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, key):
+    return any(fnmatch.fnmatch(key, pattern) or fnmatch.fnmatch(pattern, key + "*") for pattern in keys)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/chest")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--design", default="chest")
+    args = parser.parse_args()
+    build = pathlib.Path(args.build)
+    keys = pending_keys(pathlib.Path(args.pending))
+    failures = []
+
+    def need(path):
+        if not path.exists():
+            failures.append(f"missing {path}")
+            return ""
+        return path.read_text(errors="replace")
+
+    # CONSTRAINTS THAT MATCH NOTHING
+    for stage in LATE_STAGES:
+        for line in need(build / "logs" / f"{stage}.log").splitlines():
+            if DROPPED.search(line):
+                failures.append(f"{stage}: constraint matches nothing: {line[:160]}")
+                break
+
+    # UNCONSTRAINED ENDPOINTS
+    setup_report = need(build / "reports" / "6_route" / "check_setup.rpt")
+    for line in setup_report.splitlines():
+        if line.startswith("Warning"):
+            failures.append(f"timing setup: {line.strip()}")
+
+    # ROUTING, GRID AND SLACK
+    route_log = need(build / "logs" / "6_route.log")
+    violations = [int(count) for count in ROUTER_VIOLATIONS.findall(route_log)]
+    slack = unrouted = None
+    for line in route_log.splitlines():
+        if FLOW_SLACK.match(line):
+            slack = [float(value) for value in FLOW_SLACK.match(line).groups()]
+        if FLOW_UNROUTED.match(line):
+            unrouted = int(FLOW_UNROUTED.match(line).group(1))
+    connected = set(GRID_CONNECTED.findall(route_log))
+
+    if not violations:
+        failures.append("router: no violation count in the log")
+    elif violations[-1] and not listed(keys, f"{args.design}:routing"):
+        failures.append(f"router: {violations[-1]} violations")
+    if unrouted is None:
+        failures.append("routing: no unrouted-net count in the log")
+    elif unrouted:
+        failures.append(f"routing: {unrouted} unrouted nets")
+    for net in ("VDD", "VSS"):
+        if net not in connected:
+            failures.append(f"grid: {net} not reported as one connected net")
+    if slack is None:
+        failures.append("slack: no slack line in the log")
+    else:
+        setup_wns, setup_tns, hold_wns = slack
+        if setup_wns < 0 and not listed(keys, f"{args.design}:slack"):
+            failures.append(f"slack: setup WNS {setup_wns} ps, TNS {setup_tns} ps")
+        if hold_wns < 0 and not listed(keys, f"{args.design}:slack"):
+            failures.append(f"slack: hold WNS {hold_wns} ps")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print(f"PASS routed flow: setup WNS {slack[0]} ps, hold WNS {slack[2]} ps, "
+          f"{violations[-1]} router violations, {unrouted} unrouted nets, grid connected")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

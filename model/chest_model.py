@@ -247,6 +247,17 @@ def denoise(taps_i, taps_q, profile, profile_valid, alpha, s, xshift, thresh):
     return pair_i, pair_q, np.array(new_profile, dtype=np.int64), mask, np.array(floor, dtype=np.int64)
 
 
+def keep_margins(profile, s, xshift, thresh):
+    # per tap: x, N(d-1) >> s and the keep margin 16 x - T (N(d-1) >> s), kept when positive
+    x = np.minimum(np.asarray(profile, dtype=np.int64) >> xshift, (1 << 21) - 1)
+    shifted = np.zeros(POINTS, dtype=np.int64)
+    level = 0
+    for d in range(POINTS):
+        shifted[d] = level >> s
+        level = level + int(x[d]) - (level >> s)
+    return x, shifted, 16 * x - thresh * shifted
+
+
 # DOPPLER
 def doppler_sums(h_i, h_q, old_i, old_q):
     corr = int((h_i * old_i + h_q * old_q).sum())
@@ -723,8 +734,7 @@ class ChestModel:
         staged = self.staged
         if addr == REG_CTRL:
             if data & 1:
-                if self.open is not None or self.pre_doppler:
-                    raise ModelError("CTRL.RESTART during a symbol is timing dependent")
+                # the flag acts only at the next first pilot, so a symbol in flight keeps its class
                 self.restart_flag = True
         elif addr == REG_STATUS:
             self.status &= ~(data & 0x3F)

@@ -18,12 +18,16 @@ CFG_CYCLES = 120
 # CHANNEL
 class Channel:
     def __init__(self, rng, delays_us, powers_db, doppler_hz, rms=9000.0, snr_db=30.0, chains=CHAINS,
-                 angles=None):
+                 angles=None, gains=None):
         powers = 10.0 ** (np.array(powers_db, dtype=float) / 10)
         powers /= powers.sum()
         self.delays = np.array(delays_us, dtype=float) * 1e-6
         shape = (chains, len(delays_us))
-        gains = (rng.normal(size=shape) + 1j * rng.normal(size=shape)) / np.sqrt(2)
+        if gains is None:
+            gains = (rng.normal(size=shape) + 1j * rng.normal(size=shape)) / np.sqrt(2)
+        else:
+            # given directions, scaled to the stated powers
+            gains = np.array(gains, dtype=complex) / np.abs(gains)
         self.gains = gains * np.sqrt(powers) * rms
         if angles is None:
             angles = rng.uniform(0, 2 * np.pi, size=shape)
@@ -144,9 +148,13 @@ class Scenario:
             self.write(cm.REG_COMMIT, 1)
         self.area = area
 
-    def program_weights(self, extra=4):
+    def program_weights(self, extra=4, all_classes=False):
         # expanded once the model has shown which words the segment reads
-        self.add(("weights", self.segment, extra))
+        self.add(("weights", self.segment, extra, all_classes))
+
+    def ladder(self, lag, tag):
+        # thresholds one LSB apart around the exact ratio of the given symbol, known after a first model run
+        self.add(("ladder", self.segment, lag, tag))
 
     def symbol_time(self, tag):
         slot = tag >> 3
@@ -181,16 +189,32 @@ class Scenario:
         self.add((cm.EV_PILOT, idle, 0, tag, subcarrier, data))
 
     # expansion and model runs
-    def expand(self, used):
+    def expand(self, used, ladders=None):
         events = []
         for event in self.events:
+            if event[0] == "ladder":
+                _, segment, lag, tag = event
+                values = cm.default_settings()["th"][lag - 1]
+                if ladders is not None:
+                    values = ladders[(segment, tag)]
+                base = cm.REG_TH_LAG1 + 32 * (lag - 1)
+                for index in range(8):
+                    word = values[2 * index]
+                    if index < 7:
+                        word |= values[2 * index + 1] << 16
+                    events.append((cm.EV_WRITE, base + 4 * index, word))
+                events.append((cm.EV_WRITE, cm.REG_COMMIT, 1))
+                continue
             if event[0] != "weights":
                 events.append(event)
                 continue
-            _, segment, extra = event
+            _, segment, extra, all_classes = event
             addresses = set(used.get(segment, set()))
+            if all_classes:
+                addresses |= {(klass << 4) | (address & 15) for address in addresses for klass in range(16)}
+            count = len(addresses)
             rng = np.random.default_rng(self.seed * 1000 + segment)
-            while len(addresses) < len(used.get(segment, set())) + extra:
+            while len(addresses) < min(count + extra, 256):
                 addresses.add(int(rng.integers(0, 256)))
             previous = None
             for address in sorted(addresses):
@@ -202,10 +226,38 @@ class Scenario:
                 previous = address
         return events
 
+    def ladders(self, log):
+        wanted = {(event[1], event[3]): event[2] for event in self.events if event[0] == "ladder"}
+        result = {}
+        for entry in log:
+            key = (entry["segment"], entry["tag"])
+            if key not in wanted:
+                continue
+            if key in result:
+                raise cm.ModelError("ladder symbol 0x%02x occurs twice in segment %d" % (key[1], key[0]))
+            if entry["lag"] != wanted[key]:
+                raise cm.ModelError("ladder symbol 0x%02x has lag %d, not %d" % (key[1], entry["lag"], wanted[key]))
+            corr_s = entry["corr"] >> 16
+            power_s = entry["power"] >> 16
+            if power_s <= 0:
+                raise cm.ModelError("ladder symbol 0x%02x has no power" % key[1])
+            # largest threshold that is not above the ratio, so the symbol takes class 8
+            floor_ratio = (corr_s << 15) // power_s
+            if not 6 <= floor_ratio <= 0xFFFF - 8:
+                raise cm.ModelError("ladder symbol 0x%02x ratio %d is out of range" % (key[1], floor_ratio))
+            result[key] = [floor_ratio + 8 - i for i in range(15)]
+        missing = set(wanted) - set(result)
+        if missing:
+            raise cm.ModelError("ladder symbols never processed: %s" % sorted(missing))
+        return result
+
     def build(self):
         self.add((cm.EV_END,))
         discovery = cm.run_events(self.expand({}), chains=CHAINS, discover=True)
-        events = self.expand(discovery.used_words)
+        ladders = self.ladders(discovery.log)
+        if ladders:
+            discovery = cm.run_events(self.expand({}, ladders), chains=CHAINS, discover=True)
+        events = self.expand(discovery.used_words, ladders)
         model = cm.run_events(events, chains=CHAINS)
         reads = iter(model.reads)
         final = []
@@ -317,7 +369,7 @@ def run_tags():
 
 def run_restart():
     scenario = Scenario("restart", 104)
-    scenario.settings(area=11, gap_limit=36000)
+    scenario.settings(area=11, gap_limit=36000, default_class=9)
     scenario.program_weights()
     channel = typical_channel(scenario.rng, doppler_hz=100.0)
     scenario.symbol(cm.make_tag(0, 2), channel)
@@ -354,6 +406,31 @@ def run_restart():
     scenario.drain()
     scenario.read(cm.REG_STATUS, expected=0)
     scenario.read(cm.REG_STATE)
+    # a lag decision sets the class, then a restart written during the ingress of a symbol without a
+    # lag must leave that symbol on the last class and act only at the next first pilot
+    scenario.symbol(cm.make_tag(6, 2), channel)
+    scenario.drain()
+    scenario.read(cm.REG_STATE, mask=0x100, expected=0x100)
+    scenario.symbol(cm.make_tag(9, 0), channel, count=300)
+    scenario.write(cm.REG_CTRL, 1)
+    scenario.read(cm.REG_STATE, mask=0x100, expected=0x100)
+    scenario.resume(cm.make_tag(9, 0), 300)
+    scenario.drain()
+    scenario.read(cm.REG_STATE)
+    scenario.write(cm.REG_STATUS, 0x3F)
+    scenario.symbol(cm.make_tag(9, 4), channel)
+    scenario.drain()
+    scenario.read(cm.REG_STATUS, mask=0x3F, expected=cm.STATUS_RESTART_BIT)
+    scenario.read(cm.REG_STATE, mask=0x1F3, expected=0x090)
+    scenario.write(cm.REG_STATUS, 0x3F)
+    # the same while idle
+    scenario.symbol(cm.make_tag(10, 2), channel)
+    scenario.drain()
+    scenario.write(cm.REG_CTRL, 1)
+    scenario.read(cm.REG_STATE, mask=0x100, expected=0x100)
+    scenario.symbol(cm.make_tag(11, 0), channel)
+    scenario.drain()
+    scenario.read(cm.REG_STATE, mask=0x1F3, expected=0x090)
     return scenario
 
 
@@ -363,7 +440,21 @@ def run_regs():
                  cm.REG_DOPPLER, cm.REG_GAP_LIMIT, cm.REG_COMMIT, cm.REG_TH_LAG1, cm.REG_TH_LAG2 + 28,
                  cm.REG_TH_LAG3 + 12, cm.REG_WIEN_ADDR, cm.REG_PROF_ADDR, 0x0024, 0x0300, 0x0012]:
         scenario.read(addr)
-    scenario.settings(area=200, default_class=3)
+    # every staged and read-write field with alternating bits, then the settings in full
+    pattern_registers = [cm.REG_AREA_ID, cm.REG_DENOISE, cm.REG_DOPPLER, cm.REG_GAP_LIMIT, cm.REG_PROF_ADDR]
+    pattern_registers += [base + 4 * index for base in (cm.REG_TH_LAG1, cm.REG_TH_LAG2, cm.REG_TH_LAG3)
+                          for index in range(8)]
+    for pattern in (0x55555555, 0xAAAAAAAA):
+        for addr in pattern_registers:
+            scenario.write(addr, pattern)
+        scenario.write(cm.REG_WIEN_ADDR, pattern)
+        scenario.write(cm.REG_WIEN_LO, pattern)
+        scenario.write(cm.REG_WIEN_HI, pattern ^ FULL)
+        scenario.read(cm.REG_WIEN_ADDR)
+        scenario.write(cm.REG_WIEN_ADDR, pattern)
+        for addr in pattern_registers + [cm.REG_WIEN_ADDR, cm.REG_WIEN_LO, cm.REG_WIEN_HI]:
+            scenario.read(addr)
+    scenario.settings(area=200, default_class=3, full=True)
     scenario.program_weights()
     channel = typical_channel(scenario.rng, doppler_hz=150.0)
     tags = [cm.make_tag(8, 2), cm.make_tag(9, 0), cm.make_tag(9, 4), cm.make_tag(10, 2)]
@@ -426,7 +517,7 @@ def run_doppler():
     scenario = Scenario("doppler", 106)
     th1 = [31000 - 2000 * i for i in range(15)]
     scenario.settings(area=60, default_class=9, th=[th1, None, None])
-    scenario.program_weights()
+    scenario.program_weights(all_classes=True)
     static = Channel(scenario.rng, [0.0, 1.5, 3.5, 6.0, 9.0], [0, -1, -3, -4, -6], 0.0, snr_db=35.0)
     fast = Channel(scenario.rng, [0.0, 0.7, 2.0], [0, -3, -6], 630.0, snr_db=30.0, angles=0.0)
     # isolated subframe on a static channel: lag 2 selects class 0
@@ -439,6 +530,20 @@ def run_doppler():
         scenario.symbol(tag, fast)
     scenario.drain()
     scenario.read(cm.REG_STATE)
+    # threshold ladders one LSB apart, so each class rests on the exact correlation
+    flat = Channel(scenario.rng, [0.0, 0.4, 1.1], [0, -9, -14], 20.0, rms=1700.0, snr_db=30.0,
+                   gains=[[1 + 0.8j, 1 - 0.7j, -1 + 0.6j], [-0.9 + 1j, 0.5 + 1j, 1 + 1j]])
+    wide = Channel(scenario.rng, [0.0, 0.9, 2.3, 3.8], [0, -2, -4, -7], 40.0, rms=1800.0, snr_db=30.0)
+    for channel, tags in [(flat, subframe_tags(10) + subframe_tags(12, 2)),
+                          (wide, subframe_tags(14) + subframe_tags(16, 2))]:
+        for tag in tags:
+            slot, symbol = cm.split_tag(tag)
+            lag = {2: 1, 4: 2, 0: 3}[symbol]
+            if tag not in (cm.make_tag(10, 2), cm.make_tag(11, 0), cm.make_tag(14, 2), cm.make_tag(15, 0)):
+                scenario.ladder(lag, tag)
+            scenario.symbol(tag, channel)
+        scenario.drain()
+        scenario.read(cm.REG_STATE)
     return scenario
 
 
@@ -461,7 +566,52 @@ def run_extreme():
     scenario.symbol(cm.make_tag(17, 0), None, samples=(ramp, toggle))
     scenario.drain()
     scenario.read(cm.REG_STATE)
+    # dense thresholds with many taps close to the keep boundary
+    profile = None
+    for tag, thresh in zip(subframe_tags(18) + subframe_tags(0, 1), (0xFF, 0x2D, 0x6D, 0xB7)):
+        # white input, so every tap carries noise near a mean power of about 2^17
+        x_i = np.round(scenario.rng.normal(scale=12000.0, size=(CHAINS, cm.NUM_PILOTS))).astype(np.int64)
+        x_q = np.round(scenario.rng.normal(scale=12000.0, size=(CHAINS, cm.NUM_PILOTS))).astype(np.int64)
+        x_i, x_q = np.clip(x_i, -32768, 32767), np.clip(x_q, -32768, 32767)
+        power = inverse_power(tag, scenario.area, x_i, x_q)
+        alpha, shift, xshift, profile = near_boundary(power, profile, thresh)
+        scenario.write(cm.REG_DENOISE, alpha | (shift - 4) << 4 | xshift << 8 | thresh << 16)
+        scenario.write(cm.REG_COMMIT, 1)
+        scenario.symbol(tag, None, samples=(x_i, x_q))
+    scenario.drain()
+    scenario.read(cm.REG_STATE)
     return scenario
+
+
+def inverse_power(tag, area, x_i, x_q):
+    sa, sb = cm.pilot_signs(tag, area)
+    y_i, y_q = cm.descramble(x_i, x_q, sa, sb)
+    pair_i = np.zeros((CHAINS, cm.POINTS), dtype=np.int64)
+    pair_q = np.zeros((CHAINS, cm.POINTS), dtype=np.int64)
+    pair_i[:, cm.BREV[:cm.NUM_PILOTS]] = y_i
+    pair_q[:, cm.BREV[:cm.NUM_PILOTS]] = y_q
+    taps_i, taps_q = cm.transform(pair_i, pair_q, inverse=True)
+    return [min(int(v), (1 << 32) - 1) for v in (taps_i.astype(object) ** 2 + taps_q.astype(object) ** 2).sum(axis=0)]
+
+
+def near_boundary(power, profile, thresh, window=1 << 16):
+    # the settings that put the most taps just below the keep boundary (within 2^16) with a floor
+    # that reaches bit 15
+    best = None
+    for alpha in ([0] if profile is None else [0, 1, 3, 5]):
+        if profile is None:
+            new_profile = power
+        else:
+            new_profile = [int(old) + ((p - int(old)) >> alpha) for old, p in zip(profile, power)]
+        for shift in range(4, 8):
+            for xshift in range(16):
+                x, shifted, margin = cm.keep_margins(new_profile, shift, xshift, thresh)
+                if int(shifted.max()) << shift >= 1 << 27:
+                    continue
+                score = int(((margin <= 0) & (margin > -window) & (shifted >= 1 << 15)).sum())
+                if best is None or score > best[0]:
+                    best = (score, alpha, shift, xshift, new_profile)
+    return best[1:]
 
 
 def run_core_reset():

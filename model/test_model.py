@@ -242,7 +242,7 @@ def test_cases_are_reproducible(tmp_path):
                                shallow=False), run + "/" + name
 
 
-@pytest.mark.parametrize("run", sorted(os.listdir(CASES)) if os.path.isdir(CASES) else [])
+@pytest.mark.parametrize("run", sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name))) if os.path.isdir(CASES) else [])
 def test_cases_replay(run):
     folder = os.path.join(CASES, run)
     events = [cm.decode_event(line) for line in cm.read_hex(os.path.join(folder, "events.hex"))]

@@ -93,3 +93,27 @@ image: $(BUILD)/3_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def
+
+# TESTS AND LANDING CHECKS
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+.PHONY: test signoff-function check-flow early ci-flow signoff
+test:
+	python3 -m pytest -q model
+	$(MAKE) sim
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+check-flow: $(BUILD)/6_route.odb
+	python3 tools/check_flow.py --build $(BUILD) --pending signoff/pending
+
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
+
+ci-flow: route gds check-flow check-floorplan early eqcheck
+
+# Whole sign-off from the sources: layout to GDS, the command, then the project's own checks.
+signoff: route gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	$(MAKE) checks

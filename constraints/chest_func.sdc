@@ -58,9 +58,6 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 set_max_delay 709 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # The reset ports are asynchronous, so they have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
-# cfg_ack falls with the cfg reset and is sampled with 4.5 ns outside the block, so its bound keeps the same
-# 709 ps inside.
-set_max_delay [expr {709 + 4500}] -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
 
 # CROSSINGS
 source constraints/chest_crossings.tcl

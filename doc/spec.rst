@@ -674,7 +674,7 @@ The core size is set from the first synthesis at full size, which gave
 the floorplan script sizes the core to 246.24 x 164.16 um (40,423 um2) on
 the placement grid, for 62.8% utilization. The script computes this from
 the netlist at every run, so a later synthesis moves the core with it
-(run record 001).
+(run record "First synthesis at full size").
 
 The first synthesis also settles ``CHAINS``. It takes whichever of 1 and 2
 gives a count nearer 84,000, and a count over about 110,000 sets it to 1.

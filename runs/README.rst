@@ -1,0 +1,70 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst at the slow corner for setup and
+the fast corner for hold. Overflow is the global router's last count of gcell edges short
+of tracks; DRC is the detailed router's violation count. Area is cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 001
+     - 455dce4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 10,777
+     - First synthesis at full size
+   * - 002
+     - 455dce4
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - First bench runs on the integrated RTL
+   * - 003
+     - 455dce4, trial reset fix
+     - detailed route, sign-off timing
+     - +49.8
+     - 0
+     - +5.2
+     - 1
+     - 0
+     - 12,730
+     - Trial route and first sign-off groups
+   * - 004
+     - 4cabc87
+     - whole sign-off
+     - +33.0
+     - 0
+     - -1.6
+     - 2
+     - 0
+     - 12,773
+     - First whole sign-off
+   * - 005
+     - d3763f7
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants and better tests

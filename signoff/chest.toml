@@ -4,9 +4,10 @@ patience = 3
 
 [files]
 synth = "build/chest/synth/chest.v"
-def = "build/chest/6_final.def"
+def = "build/chest/6_route.def"
 gds = "build/chest/6_final.gds"
 
+# MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/chest_func.sdc"]
@@ -15,6 +16,14 @@ sdc = ["constraints/chest_func.sdc"]
 name = "shift"
 sdc = ["constraints/chest_shift.sdc"]
 
+# The scan ports keep their shift budget in the functional mode too, where the flow still times them.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# MACROS
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -22,6 +31,35 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
+
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch where scan chain 15 passes from cfg_clk to core_clk"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the lockup latch are added by the layout flow"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_level", "u_cfg_bridge.done_level"]
+reason = "four-phase handshake levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_write", "u_cfg_bridge.held_addr", "u_cfg_bridge.held_wdata", "u_cfg_bridge.held_rdata"]
+reason = "held data, read only while the synchronized request or done level is seen"
 
 [power]
 workload = "test=workload"

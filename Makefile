@@ -17,7 +17,10 @@ FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tc
 FLOW_PLACE := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 FLOW_CTS := $(FLOW_COMMON) flow/cts.tcl flow/report.tcl
 FLOW_GRT := $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl
-FLOW_ROUTE := $(FLOW_COMMON) flow/route.tcl flow/report.tcl
+FLOW_ROUTE := $(FLOW_COMMON) flow/route.tcl flow/route_checks.tcl flow/report.tcl
+
+# The last layout stage, from which the GDS is streamed: the ECO on the routed database.
+FINAL ?= 7_eco
 
 include $(wildcard tools/*.mk)
 .DEFAULT_GOAL := place
@@ -78,8 +81,8 @@ $(BUILD)/6_route.odb: $(BUILD)/stamps/route
 
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_route.odb scripts/def_to_gds.py
-	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/6_route.def -rd top=$(DESIGN) \
+$(BUILD)/6_final.gds: $(BUILD)/$(FINAL).odb scripts/def_to_gds.py
+	klayout -zz -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/$(FINAL).def -rd top=$(DESIGN) \
 	    -rd out_file=$@ -r scripts/def_to_gds.py > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 
 # CHECKS AND PICTURES
@@ -105,15 +108,15 @@ test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-check-flow: $(BUILD)/6_route.odb
-	python3 tools/check_flow.py --build $(BUILD) --pending signoff/pending
+check-flow: $(BUILD)/$(FINAL).odb
+	python3 tools/check_flow.py --build $(BUILD) --stage $(FINAL) --pending signoff/pending
 
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
 
-ci-flow: route gds check-flow check-floorplan early eqcheck
+ci-flow: gds check-flow check-floorplan early equiv
 
 # Whole sign-off from the sources: layout to GDS, the command, then the project's own checks.
-signoff: route gds
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 	$(MAKE) checks

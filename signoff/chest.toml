@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/chest/synth/chest.v"
-def = "build/chest/6_route.def"
+def = "build/chest/7_eco.def"
 gds = "build/chest/6_final.gds"
 
 # MODES

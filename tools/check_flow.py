@@ -7,8 +7,9 @@ import sys
 
 LATE_STAGES = ["3_place", "4_cts", "5_grt", "6_route"]
 DROPPED = re.compile(r"STA-3294|\bis dropped\b|\bnot found\b|matches nothing")
-FLOW_SLACK = re.compile(r"^FLOW 6_route: setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps")
-FLOW_UNROUTED = re.compile(r"^FLOW 6_route: unrouted nets (\d+)")
+SLACK = r"^FLOW {}: setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps"
+UNROUTED = r"^FLOW {}: unrouted nets (\d+)"
+ECO_COPY = "nothing to repair"
 ROUTER_VIOLATIONS = re.compile(r"Number of violations = (\d+)")
 GRID_CONNECTED = re.compile(r"PSM-0040\] All shapes on net (\w+) are connected")
 
@@ -32,6 +33,7 @@ def main():
     parser.add_argument("--build", default="build/chest")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="chest")
+    parser.add_argument("--stage", default="6_route")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     keys = pending_keys(pathlib.Path(args.pending))
@@ -43,28 +45,35 @@ def main():
             return ""
         return path.read_text(errors="replace")
 
+    # An ECO stage with nothing to repair copies the routed database, which is then judged.
+    stage = args.stage
+    if stage != "6_route" and ECO_COPY in need(build / "logs" / f"{stage}.log"):
+        stage = "6_route"
+    flow_slack = re.compile(SLACK.format(stage))
+    flow_unrouted = re.compile(UNROUTED.format(stage))
+
     # CONSTRAINTS THAT MATCH NOTHING
-    for stage in LATE_STAGES:
-        for line in need(build / "logs" / f"{stage}.log").splitlines():
+    for late in LATE_STAGES + ([stage] if stage not in LATE_STAGES else []):
+        for line in need(build / "logs" / f"{late}.log").splitlines():
             if DROPPED.search(line):
-                failures.append(f"{stage}: constraint matches nothing: {line[:160]}")
+                failures.append(f"{late}: constraint matches nothing: {line[:160]}")
                 break
 
     # UNCONSTRAINED ENDPOINTS
-    setup_report = need(build / "reports" / "6_route" / "check_setup.rpt")
+    setup_report = need(build / "reports" / stage / "check_setup.rpt")
     for line in setup_report.splitlines():
         if line.startswith("Warning"):
             failures.append(f"timing setup: {line.strip()}")
 
     # ROUTING, GRID AND SLACK
-    route_log = need(build / "logs" / "6_route.log")
+    route_log = need(build / "logs" / f"{stage}.log")
     violations = [int(count) for count in ROUTER_VIOLATIONS.findall(route_log)]
     slack = unrouted = None
     for line in route_log.splitlines():
-        if FLOW_SLACK.match(line):
-            slack = [float(value) for value in FLOW_SLACK.match(line).groups()]
-        if FLOW_UNROUTED.match(line):
-            unrouted = int(FLOW_UNROUTED.match(line).group(1))
+        if flow_slack.match(line):
+            slack = [float(value) for value in flow_slack.match(line).groups()]
+        if flow_unrouted.match(line):
+            unrouted = int(flow_unrouted.match(line).group(1))
     connected = set(GRID_CONNECTED.findall(route_log))
 
     if not violations:
@@ -91,7 +100,7 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"PASS routed flow: setup WNS {slack[0]} ps, hold WNS {slack[2]} ps, "
+    print(f"PASS routed flow at {stage}: setup WNS {slack[0]} ps, hold WNS {slack[2]} ps, "
           f"{violations[-1]} router violations, {unrouted} unrouted nets, grid connected")
     return 0
 

@@ -44,3 +44,34 @@ define run_stage
 	    || { tail -40 $(BUILD)/logs/$(2).log; exit 1; }
 	@grep -h '^FLOW' $(BUILD)/logs/$(2).log || true
 endef
+
+# ECO ON THE ROUTED DESIGN (laypnr)
+# Empty margins take the flow's own from flow/settings.tcl.
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN ?=
+FLOW_ECO := $(FLOW_COMMON) flow/eco.tcl flow/route_checks.tcl flow/report.tcl
+
+.PHONY: eco picture
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/stamps/eco: $(BUILD)/6_route.odb FORCE
+	$(call inputs_stamp,$(BUILD)/6_route.odb $(SDC) $(FLOW_ECO) tools/flow.mk,$(PNR_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(BUILD)/7_eco.odb: export FLOW_ECO_SETUP_MARGIN = $(ECO_SETUP_MARGIN)
+$(BUILD)/7_eco.odb: export FLOW_ECO_HOLD_MARGIN = $(ECO_HOLD_MARGIN)
+$(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
+	$(call run_stage,eco,7_eco)
+
+# LAYOUT PICTURE (OpenROAD, since laypnr draws none)
+PICTURE_STAGE ?= 6_route
+PICTURE_WIDTH ?= 560
+
+picture: doc/$(DESIGN)_layout.png
+
+doc/$(DESIGN)_layout.png: $(BUILD)/$(PICTURE_STAGE).odb scripts/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/$(PICTURE_STAGE).def \
+	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
+	    openroad -exit -no_splash -no_init -threads 4 -log $(BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
+	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	@echo "$@: $$(file -b $@ | cut -d, -f2 | tr -d ' ') pixels, $$(($$(stat -c %s $@) / 1024)) KiB"

@@ -16,8 +16,10 @@ sound.
 
 The covering runs are testbench runs, each selected by ``+test=NAME``,
 except where a row names a netlist simulation, the floorplan check or a
-placement. The testbench is being written now, so each row is marked
-planned until its run passes.
+placement. The status is that of the first whole sign-off (run record
+"First whole sign-off"), whose bench, gate-level, crossing and timing
+checks ran the named runs, and of ``make check-floorplan`` on the same
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +41,7 @@ planned until its run passes.
        output. Ingress and denoiser write sample m at position brev(m),
        so both samples of a word are written together.
      - ``workload``, ``stall``
-     - planned
+     - passes
    * - R2
      - Correlating an RS symbol with a neighbour on the other pilot grid
        reads delay spread as Doppler (a static 5 us path gives a ratio of
@@ -48,7 +50,7 @@ planned until its run passes.
      - Correlation only with a predecessor on the same grid, by the lag
        rule of N2.
      - ``doppler``
-     - planned
+     - passes
    * - R3
      - Two RS symbols in flight shared one set of settings, so a class
        search could use the next symbol's thresholds, and a first pilot
@@ -58,7 +60,7 @@ planned until its run passes.
        staged and copied by COMMIT, and the copy waits while a symbol is
        between its first pilot and the end of its Doppler pass.
      - ``regs``
-     - planned
+     - passes
    * - R4
      - Pilots of the next symbol taken during the Doppler pass waited for
        pair B until the output pass ended, giving 16,751 cycles against
@@ -67,7 +69,7 @@ planned until its run passes.
      - ``pilot_ready`` rises for the next symbol at the start of the last
        sweep, so a queued symbol needs about 12,500 cycles.
      - ``workload`` (``rs_latency_cycles``)
-     - planned
+     - passes
    * - R5
      - A subframe of another MBSFN area, or one a frame later, can arrive
        with successor tags, and the old history and profile then entered
@@ -76,7 +78,7 @@ planned until its run passes.
      - Depth and profile also restart on an area change, on a gap beyond
        GAP_LIMIT and on CTRL.RESTART.
      - ``restart``
-     - planned
+     - passes
    * - R6
      - A core reset while the done level was crossing to ``cfg_clk``
        cleared the read data, and ``cfg_ack`` then rose with zero data
@@ -85,7 +87,7 @@ planned until its run passes.
      - Replaced by the fix of N3. Keeping the read data through the
        reset, the first fix, still let ``cfg_ack`` rise during the reset.
      - ``core_reset``, ``reset_xfer``
-     - planned
+     - passes
    * - R7
      - In four-state simulation a never-written history word is unknown,
        and a zero weight times an unknown stays unknown. The kit's SRAM
@@ -95,7 +97,7 @@ planned until its run passes.
        together with its weight. The project models the two SRAMs itself.
      - ``workload`` and ``restart`` on netlists from random and all-ones
        start states, four-state reset simulation
-     - planned
+     - gate-level runs pass; four-state run planned
    * - R8
      - With history macros on both edges, the east third held 67 of its
        80 um in macros and left the interpolators two pockets at 81%
@@ -108,7 +110,7 @@ planned until its run passes.
        channels.
      - floorplan check (utilization, macro placement), first placement's
        density map
-     - planned
+     - passes
    * - N1
      - The core could sample ``cfg_addr`` and ``cfg_wdata`` before they
        settled. They may settle 4.5 ns after the ``cfg_clk`` edge, but a
@@ -123,7 +125,7 @@ planned until its run passes.
        delay.
      - ``regs``, ``cfg_reset``, ``reset_xfer``, crossing bounds in the
        timing sign-off
-     - planned
+     - passes
    * - N2
      - With isolated MBSFN subframes the depth reaches only 2, so the
        t - 3 rule never correlated and the class always came from a
@@ -135,7 +137,7 @@ planned until its run passes.
        ((even, 2), (odd, 4), (odd, 0)), each lag with its own thresholds.
        Without a lag the last class is kept.
      - ``doppler``
-     - planned
+     - passes
    * - N3
      - A register access that met a core reset had two outcomes. If done
        had already been sampled, ``cfg_ack`` rose during the reset with
@@ -148,4 +150,4 @@ planned until its run passes.
        The request level falls with ``cfg_ack``, so an acknowledged
        access is not repeated.
      - ``core_reset``, ``reset_xfer``, ``reset_min``
-     - planned
+     - passes

@@ -148,6 +148,33 @@ The ports are listed in the order of ``module chest``. ``CHAINS`` is 1 or
 
 In functional use ``scan_mode`` and ``scan_en`` are held low.
 
+Pin order
+---------
+
+The pin order is frozen with the RTL. Each edge takes its ports in the
+order below, bus bits from 0 up, at a pitch of 0.192 um, west and east
+pins on M4 and south pins on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - order
+     - placement
+   * - west
+     - ``pilot_valid``, ``pilot_ready``, ``pilot_data``, ``pilot_symbol``,
+       ``pilot_subcarrier``
+     - centred on the middle of the core's height, from north to south
+   * - east
+     - ``est_valid``, ``est_ready``, ``est_data``, ``est_symbol``,
+       ``est_subcarrier``
+     - centred on a quarter of the core's height, from north to south
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - from west to east, starting two halos east of ``wien_ram``
+
 
 Formats
 =======

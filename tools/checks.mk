@@ -1,0 +1,115 @@
+# PROJECT CHECKS ON THE ROUTED LAYOUT AND THE RTL
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+CHECK_STAGE ?= $(or $(FINAL),6_route)
+CHECK_DEF ?= $(BUILD)/$(CHECK_STAGE).def
+CHECK_SPEF ?= $(CHECK_DIR)/$(CHECK_STAGE).spef
+CHECK_CHAIN_REPORT ?= $(BUILD)/reports/3_place/scan_chains.txt
+CHECK_CORNERS ?= SS FF TT
+CHECK_CLOCK_MAX_INSERTION ?= 380
+CHECK_CLOCK_MAX_SKEW ?= 60
+CHECK_SLVT_MAX ?= 35
+CHECK_SCAN_CHAINS ?= 16
+CHECK_SCAN_SEED ?= 1
+CHECK_RESET_X_SEED ?= 1
+CHECK_ENV = CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) \
+	CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF)
+CHECK_OPENROAD = openroad -exit -no_splash -no_init
+
+# A check passes only on exit status 0 and its own PASS line; a missing line is a failure.
+check_verdict = if [ $$rc -eq 0 ] && grep -qx "$(2)" $(1); then echo "PASS $(3)"; else \
+	echo "FAIL $(3) (exit $$rc, see $(1))"; exit 1; fi
+
+.PHONY: checks check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor
+
+# The floorplan check of the placed layout stays with the flow targets, since its prerequisite can start a build.
+checks:
+	@$(MAKE) --no-print-directory -k check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor
+
+# PARASITICS
+$(CHECK_SPEF): $(CHECK_DEF) scripts/check_extract.tcl
+	@mkdir -p $(@D)
+	@$(CHECK_ENV) CHECK_SPEF=$@ $(CHECK_OPENROAD) -log $(CHECK_DIR)/extract.log scripts/check_extract.tcl > /dev/null 2>&1; rc=$$?; \
+	    if [ $$rc -ne 0 ] || [ ! -s $@ ]; then tail -5 $(CHECK_DIR)/extract.log; echo "FAIL extraction (exit $$rc)"; exit 1; fi
+
+# CLOCK TREE
+# One session a corner, so that no latency mixes corners; the three run side by side on one thread each.
+check-clock: $(CHECK_SPEF) scripts/check_clock.tcl scripts/check_load.tcl
+	@for corner in $(CHECK_CORNERS); do \
+	    ( CHECK_CORNER=$$corner CHECK_CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) \
+	      CHECK_CLOCK_MAX_SKEW=$(CHECK_CLOCK_MAX_SKEW) \
+	      $(CHECK_ENV) CHECK_THREADS=1 $(CHECK_OPENROAD) \
+	      -log $(CHECK_DIR)/clock_$$corner.log scripts/check_clock.tcl > /dev/null 2>&1; \
+	      echo $$? > $(CHECK_DIR)/clock_$$corner.rc ) & \
+	done; wait; \
+	failed=0; for corner in $(CHECK_CORNERS); do \
+	    grep -h '^clock \|^FAIL ' $(CHECK_DIR)/clock_$$corner.log; \
+	    rc=$$(cat $(CHECK_DIR)/clock_$$corner.rc); \
+	    ( $(call check_verdict,$(CHECK_DIR)/clock_$$corner.log,check_clock $$corner: PASS,check-clock $$corner) ) || failed=1; \
+	done; exit $$failed
+
+# THRESHOLD VOLTAGE MIX
+check-slvt: $(CHECK_DEF) scripts/check_slvt.py
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_slvt.py --def $(CHECK_DEF) --max-percent $(CHECK_SLVT_MAX) > $(CHECK_DIR)/slvt.log 2>&1; rc=$$?; \
+	    cat $(CHECK_DIR)/slvt.log; $(call check_verdict,$(CHECK_DIR)/slvt.log,check_slvt: PASS,check-slvt)
+
+# FLOORPLAN OF THE ROUTED LAYOUT
+# The floorplan check counts every placed cell, so it reads a copy of the layout without fill.
+check-floorplan: check-floorplan-route
+
+check-floorplan-route: $(CHECK_DEF) scripts/check_strip_fill.py scripts/check_floorplan.py
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_strip_fill.py $(CHECK_DEF) $(CHECK_DIR)/$(CHECK_STAGE)_nofill.def > $(CHECK_DIR)/floorplan_route.log 2>&1 && \
+	    python3 scripts/check_floorplan.py --def $(CHECK_DIR)/$(CHECK_STAGE)_nofill.def --settings flow/settings.tcl \
+	    --chains $(CHECK_CHAIN_REPORT) >> $(CHECK_DIR)/floorplan_route.log 2>&1; rc=$$?; \
+	    cat $(CHECK_DIR)/floorplan_route.log; \
+	    $(call check_verdict,$(CHECK_DIR)/floorplan_route.log,check_floorplan: PASS,check-floorplan on the routed layout)
+
+# SCAN SHIFT ON THE ROUTED NETLIST
+CHECK_SCAN_DIR = $(CHECK_DIR)/scan
+CHECK_KIT_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+CHECK_MACRO_MODELS = tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+
+$(CHECK_SCAN_DIR)/chest_route.v: $(CHECK_DEF) scripts/check_netlist.tcl
+	@mkdir -p $(@D)
+	@$(CHECK_ENV) CHECK_NETLIST=$@ $(CHECK_OPENROAD) -log $(@D)/netlist.log scripts/check_netlist.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(@D)/netlist.log; echo "FAIL netlist from $(CHECK_DEF)"; exit 1; }
+
+$(CHECK_SCAN_DIR)/cells.v: $(CHECK_KIT_MODELS) scripts/check_cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/check_cell_models.py $@ $(CHECK_KIT_MODELS)
+
+$(CHECK_SCAN_DIR)/scan_shift.vvp: $(CHECK_SCAN_DIR)/cells.v $(CHECK_MACRO_MODELS) $(CHECK_SCAN_DIR)/chest_route.v tb/scan_shift_tb.sv
+	@iverilog -g2012 -o $@ -s scan_shift_tb $^ > $(CHECK_SCAN_DIR)/build.log 2>&1 \
+	    || { tail -20 $(CHECK_SCAN_DIR)/build.log; rm -f $@; echo "FAIL scan testbench build"; exit 1; }
+
+check-scan: $(CHECK_SCAN_DIR)/scan_shift.vvp $(CHECK_CHAIN_REPORT) scripts/check_scan_chains.py
+	@python3 scripts/check_scan_chains.py $(CHECK_CHAIN_REPORT) $(CHECK_SCAN_DIR)/chains.txt $(CHECK_SCAN_CHAINS) \
+	    || { echo "FAIL check-scan (chain report)"; exit 1; }
+	@vvp -n $(CHECK_SCAN_DIR)/scan_shift.vvp +chains=$(CHECK_SCAN_DIR)/chains.txt +seed=$(CHECK_SCAN_SEED) \
+	    > $(CHECK_SCAN_DIR)/sim.log 2>&1; rc=$$?; \
+	    grep -h '^SCAN' $(CHECK_SCAN_DIR)/sim.log | head -40; \
+	    if grep -q 'SCAN FAIL\|SCAN ERROR\|SCAN MISMATCH' $(CHECK_SCAN_DIR)/sim.log; then rc=1; fi; \
+	    $(call check_verdict,$(CHECK_SCAN_DIR)/sim.log,SCAN PASS,check-scan)
+
+# RESET FROM UNKNOWN STATE (poppy, four states, on the RTL)
+CHECK_RESET_X_DIR = $(CHECK_DIR)/reset_x
+CHECK_RESET_X_SOURCES ?= $(wildcard tb/models/*.v) $(RTL) tb/reset_x_tb.sv
+
+check-reset-x: $(CHECK_RESET_X_SOURCES)
+	@mkdir -p $(CHECK_RESET_X_DIR)
+	@printf '%s\n' $(CHECK_RESET_X_SOURCES) > $(CHECK_RESET_X_DIR)/files.f
+	@poppy sim -f $(CHECK_RESET_X_DIR)/files.f --top reset_x_tb --timescale 1ns/1ps --build-threads $(CHECK_THREADS) \
+	    --cache $(CHECK_RESET_X_DIR)/cache --seed $(CHECK_RESET_X_SEED) > $(CHECK_RESET_X_DIR)/sim.log 2>&1; rc=$$?; \
+	    grep -h '^RESETX\|ERROR' $(CHECK_RESET_X_DIR)/sim.log | head -20; \
+	    $(call check_verdict,$(CHECK_RESET_X_DIR)/sim.log,RESETX PASS,check-reset-x)
+
+# NOISE-FLOOR RECURSION AT THE SLOW CORNER
+report-noise-floor: $(CHECK_SPEF) scripts/noise_floor_path.tcl scripts/check_load.tcl
+	@$(CHECK_ENV) CHECK_CORNER=SS CHECK_REPORT=$(CHECK_DIR)/noise_floor_path.rpt $(CHECK_OPENROAD) \
+	    -log $(CHECK_DIR)/noise_floor.log scripts/noise_floor_path.tcl > /dev/null 2>&1; rc=$$?; \
+	    grep -h '^noise floor\|^FAIL ' $(CHECK_DIR)/noise_floor.log; \
+	    $(call check_verdict,$(CHECK_DIR)/noise_floor.log,noise_floor_path SS: PASS,report-noise-floor)

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row a run that decided something. Slack is the worst at the slow corner for setup and
-the fast corner for hold. Overflow is the global router's last count of gcell edges short
-of tracks; DRC is the detailed router's violation count. Area is cell area without macros.
+the fast corner for hold. Overflow is the global router's last count of overflowing tracks,
+which detailed routing then cleared; DRC is the detailed router's violation count. Area is cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +68,23 @@ of tracks; DRC is the detailed router's violation count. Area is cell area witho
      -
      -
      - Mutants and better tests
+   * - 006
+     - 96829a6
+     - whole sign-off, PASS
+     - +31.3
+     - 0
+     - +5.6
+     - 1
+     - 0
+     - 12,923
+     - First passing whole sign-off
+   * - 007
+     - 96829a6
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - Own checks and the noise-floor path

@@ -833,6 +833,16 @@ control output is unknown after reset, and a scan shift simulation passes
 a pattern through every chain. The design review lists which run covers
 which case. Figures of the runs are kept in the run records.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 562a35f, the last change to ``rtl/``, after the
+bench, coverage (99.5% of lines, 98.5% of branches) and the mutant bars
+(27 of 30 and 18 of 20) passed on it, and with it the pin order given in
+the interface document, section Pin order. From here on an RTL change needs
+a reason from a report, a review or a failing test, and is recorded with
+that reason in the run records.
+
 Test inputs
 -----------
 

@@ -52,7 +52,13 @@ against its 60 ps bar.
 Each check was seen to fail on a bad input: tighter limits and a 120 ps source latency for
 the clock check, all cells renamed to SLVT, a chain report one or two flops longer for the
 scan check, an ingress register left without reset for the four-state check, and a 560 ps
-period for the noise-floor report (-69.7 ps).
+period for the noise-floor report (-69.7 ps). The landing gates failed the same way: the
+floorplan check on a copy with ``wien_ram`` flipped, one ``pilot_data`` pin moved to the
+south edge and one flop moved between chains (three FAIL lines); the routed-flow gate on a
+log with three router violations; and the equivalence proof on a netlist copy with one
+output buffer turned into an inverter (not equivalent, on ``est_symbol[7]``). A second bad
+netlist, with one AND gate turned into an OR gate, left the proof undecided after 13
+minutes, which the make target also counts as a failure.
 
 The recursion's worst path, from the report (times in ps):
 

@@ -88,3 +88,13 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      -
      -
      - Own checks and the noise-floor path
+   * - 008
+     - 5982424
+     - ``make signoff`` from a clean checkout, PASS
+     - +31.3
+     - 0
+     - +5.6
+     - 1
+     - 0
+     - 12,923
+     - Sign-off from a clean checkout

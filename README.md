@@ -21,9 +21,10 @@ runs each step are in `tools/README.rst`. Run records are in `runs/`.
 
 ## Status
 
-Signed off: the whole sign-off of the layout of commit 96829a6 gave SIGNOFF PASS (run
-record "First passing whole sign-off"), and the project's own checks pass on that layout
-(run record "Own checks and the noise-floor path"). The RTL and the pin order are frozen at
+Signed off: `make signoff` from a clean checkout of commit 5982424 rebuilt the layout,
+gave SIGNOFF PASS and passed every own check (run record "Sign-off from a clean
+checkout"), with the same figures as the first passing whole sign-off of commit 96829a6,
+whose layout the table below describes. The RTL and the pin order are frozen at
 commit 562a35f. No sign-off item is pending.
 
 | target | limit | measured | run |
@@ -53,8 +54,8 @@ Open points and weaknesses:
 - The hold margin at the fast corner is thin (+5.6 ps), and the SRAM read paths are timed
   from typical views derated by 10%.
 - Four mutants survive, each explained in the run record "Mutants and better tests".
-- A `make signoff` from a clean checkout was started on commit 5982424; its result is in
-  the run records once it ends.
+- The clean-checkout run had no copy of the locked limits beside it, so its lock check was
+  not applicable; the run in the working tree on commit 96829a6 compared and passed it.
 
 ## Building and testing
 

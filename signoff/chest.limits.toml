@@ -64,3 +64,8 @@ max = 17000
 [[goal]]
 figure = "bench_est_bubble_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: die 250.56 x 168.48 um around a 246.24 x 164.16 um core (3:2, 63% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 42215

@@ -669,12 +669,39 @@ takes about 11,000 um2 of cells (84,000 cells at about 0.13 um2 each), so
 the core area is (11,000 + 13,342) / 0.63 = 38,640 um2, or about
 240 x 160 um at 3:2.
 
-The core size is set from the first synthesis at full size, which gave
+The core size was set from the first synthesis at full size, which gave
 67,392 cells with 10,777 um2 of cell area. With about 550 um2 of tap cells
-the floorplan script sizes the core to 246.24 x 164.16 um (40,423 um2) on
-the placement grid, for 62.8% utilization. The script computes this from
-the netlist at every run, so a later synthesis moves the core with it
-(run record "First synthesis at full size").
+and the scan flops' larger area, the core came to 246.24 x 164.16 um
+(40,423 um2) on the placement grid of 2.16 um, for 62.8% utilization (run
+record "First synthesis at full size").
+
+Since RTL freeze the outline is fixed, because the integrator plans the
+chip around it. The flow settings give these figures, and the floorplan
+stage no longer derives them from the netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen figure
+   * - die
+     - 250.56 x 168.48 um (42,214 um2), origin at 0, 0
+   * - core
+     - 246.24 x 164.16 um, 2.16 um inside the die on every side
+   * - macros
+     - the lower-left corner and orientation of each of the 14, in the
+       flow settings' macro table (placement below)
+   * - pins
+     - the first pin of each edge (west at y = 92.40 um, east at
+       y = 51.36 um, south at x = 149.12 um), then every 0.192 um in the
+       frozen pin order of the interface document
+
+The floorplan stage estimates the utilization of each new netlist in the
+frozen core, with flops counted at their scan twins' area and the taps'
+share included. It stops with an error above 65%, the planned 63% plus two
+points of netlist growth, which keeps the placement density of 68% in
+reach. It never resizes the core. The floorplan check compares the die and
+every macro's corner with the frozen figures.
 
 The first synthesis also settles ``CHAINS``. It takes whichever of 1 and 2
 gives a count nearer 84,000, and a count over about 110,000 sets it to 1.

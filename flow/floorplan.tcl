@@ -7,7 +7,7 @@ read_flow_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CORE SIZE
+# FIT IN THE FROZEN OUTLINE
 # Flops count at their scan twins' area, since the swap below belongs to this stage.
 set cell_area 0.0
 set macro_area 0.0
@@ -29,14 +29,18 @@ foreach inst [$block getInsts] {
 }
 set tap [[ord::get_db] findMaster $tap_master]
 set tap_share [expr {double([$tap getWidth]) / $dbu / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
-set core_height [expr {$core_grid * round(sqrt($core_area / $core_aspect) / $core_grid)}]
-set core_width [expr {$core_grid * round($core_height * $core_aspect / $core_grid)}]
-puts [format "FLOW floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / $core_area + $tap_share}]
+puts [format "FLOW floorplan: cells %.1f um2, macros %.1f um2, frozen core %.2f x %.2f um, expected utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+if {$utilization > $max_utilization} {
+    error [format "floorplan: the netlist needs %.1f%% of the frozen core, over the %.0f%% that the outline allows" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $max_utilization}]]
+}
+if {abs($die_width - $core_width - 2 * $core_margin) > 1e-6 || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+    error "floorplan: die $die_width x $die_height does not hold the core $core_width x $core_height at a $core_margin um margin"
+}
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

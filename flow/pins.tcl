@@ -38,19 +38,16 @@ proc place_edge {edge start names} {
 
 # West edge, middle: pilot input
 set west_names {pilot_valid pilot_ready pilot_data pilot_symbol pilot_subcarrier}
-set west_count [llength [port_bits $west_names]]
-place_edge west [expr {$core_y0 + $core_height / 2 + $west_count * $pin_pitch / 2}] $west_names
+place_edge west [dict get $pin_starts west] $west_names
 
 # East edge, lower half: estimates out
 set east_names {est_valid est_ready est_data est_symbol est_subcarrier}
-set east_count [llength [port_bits $east_names]]
-place_edge east [expr {$core_y0 + $core_height / 4 + $east_count * $pin_pitch / 2}] $east_names
+place_edge east [dict get $pin_starts east] $east_names
 
 # South edge, east of the Wiener table: clocks, resets, register port and scan
 set south_names {core_clk core_rst_n cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
     scan_mode scan_en scan_in scan_out}
-set south_start [expr {double([[$wien getBBox] xMax]) / $dbu + 2 * $macro_halo}]
-place_edge south $south_start $south_names
+place_edge south [dict get $pin_starts south] $south_names
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -1,8 +1,15 @@
 # FLOORPLAN
-set core_utilization 0.63      ;# cells, taps and macros over the core
+# The outline is frozen since RTL freeze and belongs to the integrator: a netlist that no longer fits stops the
+# floorplan instead of moving it.
+set die_width 250.56
+set die_height 168.48
+set core_margin 2.16           ;# die edge to core edge
+set core_width 246.24
+set core_height 164.16
+set core_utilization 0.63      ;# planned at freeze: cells, taps and macros over the core
+set max_utilization 0.65       ;# the floorplan stops above this
 set core_aspect 1.5            ;# width over height
 set core_grid 2.16             ;# 8 rows, 45 M4 tracks, 40 sites
-set core_margin 2.16           ;# die edge to core edge
 set site asap7sc7p5t
 
 # MACROS
@@ -10,11 +17,30 @@ set macro_masters {fakeram_256x64 fakeram_256x128}
 set macro_channel 17.28        ;# shared pin channel between a mirrored pair
 set macro_halo 1.08            ;# rows cut around each macro
 set channel_density 60         ;# placement density cap in pin channels, percent, to leave room for hold buffers
+# Frozen lower-left corners in um, by instance
+set macro_places {
+    gen_chain[0].u_xf_ram_0   MY   2.160 124.320
+    gen_chain[0].u_xf_ram_1   R0  36.160 124.320
+    gen_chain[0].u_xf_ram_2   MY  52.880 124.320
+    gen_chain[0].u_xf_ram_3   R0  86.880 124.320
+    gen_chain[1].u_xf_ram_0   MY   2.160   2.160
+    gen_chain[1].u_xf_ram_1   R0  36.160   2.160
+    gen_chain[1].u_xf_ram_2   MY  52.880   2.160
+    gen_chain[1].u_xf_ram_3   R0  86.880   2.160
+    u_prof_ram                R0 130.240  82.320
+    u_wien_ram                R0 130.240   2.160
+    gen_chain[0].u_hist_ram_0 MY 146.960  82.320
+    gen_chain[0].u_hist_ram_1 R0 180.960  82.320
+    gen_chain[1].u_hist_ram_0 MY 197.680  82.320
+    gen_chain[1].u_hist_ram_1 R0 231.680  82.320
+}
 
 # PINS
 set pin_pitch 0.192
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Frozen first pin of each edge in um, along the edge; the order is the frozen pin order
+set pin_starts {west 92.400 east 51.360 south 149.120}
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_L

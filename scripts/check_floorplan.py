@@ -10,10 +10,9 @@ ROW_HEIGHT = 0.27
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+        text = handle.read()
+    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -96,6 +95,10 @@ def main():
     width, height = core[2] - core[0], core[3] - core[1]
     check(abs(width / height - float(settings["core_aspect"])) < 0.02,
           f"core aspect {width / height:.3f}, not {settings['core_aspect']}")
+    check(abs(die[2] - die[0] - float(settings["die_width"])) < 1e-3 and
+          abs(die[3] - die[1] - float(settings["die_height"])) < 1e-3,
+          f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, not the frozen "
+          f"{settings['die_width']} x {settings['die_height']}")
     unplaced = [name for name, value in components.items() if value is None]
     check(not unplaced, f"{len(unplaced)} instances unplaced, first {unplaced[:3]}")
     placed = {name: value for name, value in components.items() if value is not None}
@@ -118,6 +121,16 @@ def main():
         master, x, y, orient = macros[name]
         w, h, _ = sizes[master]
         return (x, y, x + w, y + h) if orient in ("N", "S", "FN", "FS") else (x, y, x + h, y + w)
+
+    frozen = settings["macro_places"].split()
+    orients = {"R0": "N", "MY": "FN"}
+    for name, orient, x, y in zip(*[iter(frozen)] * 4):
+        found = [macro_name for macro_name in macros if macro_name.startswith(name + ".")]
+        check(len(found) == 1, f"frozen macro {name}: found {len(found)}")
+        if len(found) == 1:
+            _, at_x, at_y, at_orient = macros[found[0]]
+            check(abs(at_x - float(x)) < 1e-3 and abs(at_y - float(y)) < 1e-3 and at_orient == orients[orient],
+                  f"{found[0]}: at {at_x:.3f} {at_y:.3f} {at_orient}, not the frozen {x} {y} {orient}")
 
     expected = []
     for chain, edge in ((0, "north"), (1, "south")):

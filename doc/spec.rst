@@ -779,15 +779,30 @@ Clock tree
 ==========
 
 ``core_clk`` enters at the middle of the south edge. The tree keeps
-insertion delay at or under 380 ps and skew at or under 60 ps, so that it
-balances with the demodulator and the equalizer. We build it for 330 ps and
-40 ps, leaving 50 ps and 20 ps for routing and ECOs. With 5% OCV the part
-of the tree that a launch and a capture do not share costs up to 10% of its
-delay in setup margin, 33 ps at 330 ps, so the tree branches late and the
-SRAM clock pins join the register tree at the same depth as the registers
-next to them. ``cfg_clk`` drives about a hundred registers near the south
-edge and is held to the same limits. Measured insertion and skew are to be
-recorded from the routed design.
+insertion delay at or under 380 ps and skew at or under 60 ps over all
+sinks, SRAM clock pins included, so that it balances with the demodulator
+and the equalizer. With 5% OCV the part of the tree that a launch and a
+capture do not share costs up to 10% of its delay in setup margin, 33 ps at
+330 ps, so the tree branches late.
+
+The SRAM clock pins arrive with the registers, inside the registers' own
+arrival window, and not early on purpose. Early SRAM clocks would help only
+the read side, which has slack to spare at both corners, and would cost the
+write side, whose hold at the SRAM inputs is the tightest hold group of the
+block (the SRAMs ask for 50 ps of hold). On the layout of commit 5982424 the
+read paths had +403 ps of setup slack at SS and +140 ps of hold slack at FF,
+while the write side had +96 ps of setup and +7.2 ps of hold.
+
+Each unit's clock gate feeds a branch of one to three thousand registers.
+Before the tree is built, every gate that clocks 64 registers or more moves
+to the middle of its registers, so that its branch starts beside its group
+(the placer had left the transform's gate 105 um away from its registers).
+The tree is then built with a skew target of 30 ps at the builder's own
+corner, which leaves room for routing and the ECO within the 60 ps limit at
+SS. ``cfg_clk`` drives about a hundred registers near the south edge and is
+held to the same limits. The own clock check measures insertion and skew
+over all sinks at each corner on the routed layout; the figures are in the
+run record "Clock tree for the floorplan".
 
 
 Scan and clock gating

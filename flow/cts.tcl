@@ -1,6 +1,35 @@
 source flow/setup.tcl
 load_design
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# UNIT CLOCK GATES
+# A gate that clocks a whole unit moves to the middle of its registers, so that its branch of the tree starts
+# beside its group rather than where the placer left it.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $inst || [$iterm getIoType] ne "INPUT"} continue
+        set box [$sink getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+    }
+    if {$count < $clock_gate_group} continue
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / $count - ([$box xMax] - [$box xMin]) / 2.0)}]
+    set y [expr {round($sum_y / $count - ([$box yMax] - [$box yMin]) / 2.0)}]
+    puts [format "FLOW clock gate %s: %d registers, moved %.1f um" [$inst getName] $count \
+        [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double([$block getDbUnitsPerMicron])}]]
+    $inst setLocation $x $y
+}
+detailed_placement
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew

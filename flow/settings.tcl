@@ -66,7 +66,8 @@ set hold_margin 5              ;# ps, at the fast corner
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 40          ;# ps
+set clock_max_skew 30          ;# ps, the builder's own figure at its corner
+set clock_gate_group 64        ;# registers behind a clock gate that moves it to their middle
 
 # GLOBAL ROUTE
 set route_adjustment 0.25

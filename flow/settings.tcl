@@ -61,7 +61,13 @@ set scan_enable_fanout 24
 # PLACEMENT
 set place_density 0.68
 set setup_margin 20            ;# ps, kept in hand for extraction and sign-off
-set hold_margin 5              ;# ps, at the fast corner
+
+# HOLD
+# Every repair aims at the sign-off margin plus the measured excess of the flow's own FF hold slack over
+# sign-off's on the same routed database.
+set hold_signoff_margin 10     ;# ps at FF; flat top-level timing read 4 to 6 ps less than the block alone
+set hold_flow_gap 2.5          ;# ps; the largest excess over sign-off's worst 100 endpoints was 2.3
+set hold_margin [expr {$hold_signoff_margin + $hold_flow_gap}]
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L

@@ -12,6 +12,8 @@ CHECK_SLVT_MAX ?= 35
 CHECK_SCAN_CHAINS ?= 16
 CHECK_SCAN_SEED ?= 1
 CHECK_RESET_X_SEED ?= 1
+CHECK_SIGNOFF ?= build/signoff/$(DESIGN)
+CHECK_HOLD_ENDS ?= 50
 CHECK_ENV = CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) \
 	CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF)
 CHECK_OPENROAD = openroad -exit -no_splash -no_init
@@ -20,11 +22,12 @@ CHECK_OPENROAD = openroad -exit -no_splash -no_init
 check_verdict = if [ $$rc -eq 0 ] && grep -qx "$(2)" $(1); then echo "PASS $(3)"; else \
 	echo "FAIL $(3) (exit $$rc, see $(1))"; exit 1; fi
 
-.PHONY: checks check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor
+.PHONY: checks check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor check-hold-gap
 
 # The floorplan check of the placed layout stays with the flow targets, since its prerequisite can start a build.
 checks:
-	@$(MAKE) --no-print-directory -k check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor
+	@$(MAKE) --no-print-directory -k check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor \
+	    check-hold-gap
 
 # PARASITICS
 $(CHECK_SPEF): $(CHECK_DEF) scripts/check_extract.tcl
@@ -113,3 +116,28 @@ report-noise-floor: $(CHECK_SPEF) scripts/noise_floor_path.tcl scripts/check_loa
 	    -log $(CHECK_DIR)/noise_floor.log scripts/noise_floor_path.tcl > /dev/null 2>&1; rc=$$?; \
 	    grep -h '^noise floor\|^FAIL ' $(CHECK_DIR)/noise_floor.log; \
 	    $(call check_verdict,$(CHECK_DIR)/noise_floor.log,noise_floor_path SS: PASS,report-noise-floor)
+
+# HOLD AT FF, FLOW AGAINST SIGN-OFF
+# The flow's hold margin allows for the flow reading more FF hold slack than sign-off on the same routed layout.
+# Sign-off's worst endpoints (CHECK_HOLD_ENDS a path group) are timed again as the ECO stage times them, in laypnr,
+# and the largest excess must stay within hold_flow_gap of the flow settings.
+CHECK_HOLD_DIR = $(CHECK_DIR)/hold_gap
+CHECK_HOLD_GAP = $(shell sed -n 's/^set hold_flow_gap \([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+check-hold-gap: $(CHECK_DEF) scripts/hold_gap.tcl scripts/hold_gap.py
+	@test -s $(CHECK_SIGNOFF)/parasitics/FF.spef || { echo "FAIL check-hold-gap: no sign-off parasitics in $(CHECK_SIGNOFF)"; exit 1; }
+	@test -n "$(CHECK_HOLD_GAP)" || { echo "FAIL check-hold-gap: no hold_flow_gap in flow/settings.tcl"; exit 1; }
+	@rm -rf $(CHECK_HOLD_DIR) && mkdir -p $(CHECK_HOLD_DIR)
+	@HOLD_GAP_SIDE=signoff HOLD_GAP_OUT=$(CHECK_HOLD_DIR)/signoff HOLD_GAP_COUNT=$(CHECK_HOLD_ENDS) \
+	    HOLD_GAP_PLATFORM=$(PLATFORM_DIR) HOLD_GAP_THREADS=$(CHECK_THREADS) HOLD_GAP_DEF=$(CHECK_DEF) \
+	    HOLD_GAP_SPEF=$(CHECK_SIGNOFF)/parasitics/FF.spef HOLD_GAP_SEQ_DIR=$(abspath $(CHECK_SIGNOFF)/liberty$(PLATFORM_DIR)/lib/NLDM) \
+	    HOLD_GAP_SDC=$(SDC_FUNC) $(CHECK_OPENROAD) -threads $(CHECK_THREADS) -log $(CHECK_HOLD_DIR)/signoff.log scripts/hold_gap.tcl \
+	    > /dev/null 2>&1 || { tail -5 $(CHECK_HOLD_DIR)/signoff.log; echo "FAIL check-hold-gap (sign-off side)"; exit 1; }
+	@HOLD_GAP_SIDE=flow HOLD_GAP_OUT=$(CHECK_HOLD_DIR)/flow HOLD_GAP_ENDS=$(CHECK_HOLD_DIR)/signoff/ends.txt \
+	    HOLD_GAP_ODB=$(BUILD)/$(CHECK_STAGE).odb DESIGN=$(DESIGN) FLOW_BUILD=$(CHECK_HOLD_DIR) FLOW_STAGE=hold_gap \
+	    FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(CHECK_THREADS) FLOW_SDC=$(SDC_FUNC) \
+	    laypnr -exit -no_splash -threads $(CHECK_THREADS) -log $(CHECK_HOLD_DIR)/flow.log scripts/hold_gap.tcl \
+	    > /dev/null 2>&1 || { tail -5 $(CHECK_HOLD_DIR)/flow.log; echo "FAIL check-hold-gap (flow side)"; exit 1; }
+	@python3 scripts/hold_gap.py --reference signoff=$(CHECK_HOLD_DIR)/signoff --compare flow=$(CHECK_HOLD_DIR)/flow \
+	    --show 200 --max-gap $(CHECK_HOLD_GAP) > $(CHECK_HOLD_DIR)/gap.txt 2>&1; rc=$$?; \
+	    tail -5 $(CHECK_HOLD_DIR)/gap.txt; $(call check_verdict,$(CHECK_HOLD_DIR)/gap.txt,hold_gap: PASS.*,check-hold-gap)

@@ -94,6 +94,45 @@ image: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/3_place.def IMAGE_OUT=$(BUILD)/reports/3_place/place \
 	    openroad -exit -no_splash -no_init -log $(BUILD)/logs/image.log scripts/save_image.tcl
 
+# Worst setup endpoints at SS and hold endpoints at FF, on the sign-off's parasitics of the same layout.
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_SIGNOFF ?= build/signoff/$(DESIGN)
+PATHS_PARASITICS ?= $(PATHS_SIGNOFF)/parasitics
+PATHS_COUNT ?= 10
+PATHS_PER_UNIT ?= 3
+PATHS_RECORD ?=
+PATHS_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: worst-paths unit-counts
+
+# One session for each mode and corner keeps the corners' delays apart. The four run side by side on one thread
+# each, and each lists twice the count, since a pin that ends paths of two groups is listed twice.
+worst-paths: $(BUILD)/$(FINAL).def scripts/worst_paths.tcl scripts/worst_paths.py
+	@mkdir -p $(PATHS_DIR)
+	@for session in $(PATHS_SESSIONS); do \
+	    ( PATHS_MODE=$${session%_*} PATHS_CORNER=$${session#*_} PATHS_OUT=$(PATHS_DIR)/$$session \
+	      PATHS_PLATFORM=$(PLATFORM_DIR) PATHS_DEF=$(BUILD)/$(FINAL).def PATHS_PARASITICS=$(PATHS_PARASITICS) \
+	      PATHS_COUNT=$$(( $(PATHS_COUNT) * 2 )) PATHS_PER_UNIT=$(PATHS_PER_UNIT) PATHS_THREADS=1 \
+	      openroad -exit -no_splash -no_init -log $(PATHS_DIR)/$$session.log scripts/worst_paths.tcl > /dev/null 2>&1; \
+	      echo $$? > $(PATHS_DIR)/$$session.rc ) & \
+	done; wait; \
+	failed=0; for session in $(PATHS_SESSIONS); do \
+	    grep -h '^worst_paths' $(PATHS_DIR)/$$session.log; \
+	    if [ "$$(cat $(PATHS_DIR)/$$session.rc)" != 0 ] || ! grep -q "^worst_paths .*: PASS$$" $(PATHS_DIR)/$$session.log; then \
+	        echo "FAIL worst-paths $$session (see $(PATHS_DIR)/$$session.log)"; failed=1; fi; \
+	done; exit $$failed
+	@python3 scripts/worst_paths.py --dir $(PATHS_DIR) --count $(PATHS_COUNT) --out $(PATHS_DIR)/worst_paths.rst \
+	    --signoff $(PATHS_SIGNOFF)/report.json $(if $(PATHS_RECORD),--record $(PATHS_RECORD))
+
+# Cells by unit in the synthesized netlist and the final layout. Its inputs are not prerequisites, so a count never
+# starts the flow.
+unit-counts: scripts/count_units.py
+	@mkdir -p $(PATHS_DIR)
+	@python3 scripts/count_units.py --netlist $(NETLIST) --def $(BUILD)/$(FINAL).def \
+	    --lef $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	    fakeram_256x64.lef fakeram_256x128.lef) > $(PATHS_DIR)/unit_counts.txt; rc=$$?; \
+	    cat $(PATHS_DIR)/unit_counts.txt; exit $$rc
+
 clean-flow:
 	rm -rf $(BUILD)/stamps $(BUILD)/*.odb $(BUILD)/*.def
 

@@ -16,10 +16,12 @@ sound.
 
 The covering runs are testbench runs, each selected by ``+test=NAME``,
 except where a row names a netlist simulation, the floorplan check or a
-placement. The status is that of the first whole sign-off (run record
-"First whole sign-off"), whose bench, gate-level, crossing and timing
-checks ran the named runs, and of ``make check-floorplan`` on the same
-layout.
+placement. The status is that of the first passing whole sign-off (run
+record "First passing whole sign-off"), whose bench, gate-level, crossing
+and timing checks ran the named runs, and of the project's own checks on
+the same layout (run record "Own checks and the noise-floor path"), which
+ran the floorplan check on the routed layout and the four-state reset
+simulation.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +99,10 @@ layout.
        together with its weight. The project models the two SRAMs itself.
      - ``workload`` and ``restart`` on netlists from random and all-ones
        start states, four-state reset simulation
-     - gate-level runs pass; four-state run planned
+     - gate-level runs pass (synthesized and routed netlists, three
+       random start states and all ones). The four-state reset
+       simulation passes on the RTL, but it sends no pilots and does not
+       reach the history operands.
    * - R8
      - With history macros on both edges, the east third held 67 of its
        80 um in macros and left the interpolators two pockets at 81%
@@ -110,7 +115,9 @@ layout.
        channels.
      - floorplan check (utilization, macro placement), first placement's
        density map
-     - passes
+     - passes, with 821 hold buffers at the SRAM inputs of the routed
+       layout (run record "Worst paths and cells by unit on the
+       signed-off layout")
    * - N1
      - The core could sample ``cfg_addr`` and ``cfg_wdata`` before they
        settled. They may settle 4.5 ns after the ``cfg_clk`` edge, but a

@@ -831,25 +831,83 @@ share is to be measured after routing.
 
    * - unit
      - planned cells, both chains
+     - synthesized
+     - placed
    * - butterflies (4) and twiddle tables
      - 26,000
+     - 14,981
+     - 14,989
    * - transform memory interfaces
      - 5,000
+     - 5,065
+     - 5,055
    * - ingress and Gold generator
      - 2,500
+     - 2,160
+     - 2,378
    * - denoiser and noise floor
      - 5,500
+     - 6,402
+     - 6,474
    * - Doppler
      - 11,500
+     - 10,020
+     - 10,202
    * - interpolators and history interfaces
      - 23,500
+     - 20,543
+     - 21,139
    * - registers, bridge, sequencer, egress
      - 7,000
+     - 6,205
+     - 6,124
+   * - clock gates and logic shared between units
+     - 3,000
+     - 1,442
+     - 1,372
+   * - buffers, clock tree and tie cells of the layout
+     -
+     -
+     - 11,583
    * - total
-     - about 81,000
+     - about 84,000
+     - 66,818
+     - 79,316
 
-The table sums to about 81,000 cells. The rest of the planned 84,000 is
-left for clock gates, synchronizers and the logic that synthesis adds.
+The unit rows sum to about 81,000 planned cells. The rest of the planned
+84,000 was left for clock gates, synchronizers and the logic that synthesis
+adds.
+
+The measured columns count the netlist and the layout of the first passing
+sign-off at ``CHAINS`` = 2 (run record "Worst paths and cells by unit on
+the signed-off layout"). Registers, SRAMs and the RTL's clock gates keep
+their unit's name through synthesis, and the anonymous logic is counted
+with the unit whose registers it feeds. The placed column counts the
+router's restructured logic with its unit. Fill, tap cells and the SRAMs
+are left out.
+
+Synthesis gave 17,200 cells (20%) fewer than planned, and most of the gap
+lies in the butterflies, at about 3,550 cells each. In the RTL each output
+part of a butterfly's complex product is a single carry-save tree of 18
+rows, whose Booth digits are recoded once from the twiddle in the transform
+engine for all four butterflies, and one product serves both the sum and
+the difference. The Doppler unit, 1,500 cells under its plan, tests its
+15 thresholds one a cycle through a single multiplier, as the cycle budget
+allows. The interpolators share their weights' Booth
+digits between the chains in the same way as the butterflies, and about
+1,970 of each chain's 8,600 interpolator cells are registers. The denoiser
+is the one row above its plan, by 900 cells, and its pipelined square sum
+alone holds 534 registers. The other unit rows lie within 15% of the plan,
+and clock gates and shared logic take half of the 3,000 cells left for
+them.
+
+The layout adds 12,498 cells (19%). Of its 6,765 hold buffers, 821 lead to
+SRAM inputs, fewer than the 1,500 to 4,000 that the floorplan leaves room
+for, while 4,140 lead to scan inputs (203 of them to other inputs too),
+where a flop shifts into its neighbour with a capture clock about 25 ps
+later at FF. The rest are 3,373 repair buffers, 833 clock-tree buffers,
+284 port buffers, 327 tie cells, one lockup latch and 915 cells more from
+restructured logic (2,024 cells in place of 1,109).
 
 
 Verification

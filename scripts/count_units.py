@@ -1,0 +1,319 @@
+import argparse
+import os
+import re
+import sys
+from collections import Counter, defaultdict
+
+# Units by instance name, first match wins. Registers, macros and the RTL's clock gates keep their hierarchical
+# names through synthesis. All other logic is anonymous and goes to a unit by connectivity.
+UNITS = [
+    ("butterflies", r"u_xf\.gen_chain\[\d+\]\.u_(lower|upper)\."),
+    ("twiddle table", r"u_xf\.(sine|cosine)_q"),
+    ("transform control and operands", r"u_xf\."),
+    ("transform memories", r"gen_chain\[\d+\]\.u_xf_ram_\d\."),
+    ("ingress and Gold generator", r"u_ingress\."),
+    ("noise floor", r"u_denoise\.u_noise_floor\."),
+    ("denoiser", r"u_denoise\."),
+    ("profile memory", r"u_prof_ram\."),
+    ("Doppler", r"u_doppler\."),
+    ("interpolators", r"u_out\.gen_chain\[\d+\]\.u_interp\."),
+    ("egress", r"u_out\.u_egress\."),
+    ("output pass control", r"u_out\."),
+    ("history memories", r"gen_chain\[\d+\]\.u_hist_ram_\d\."),
+    ("weight memory", r"u_wien_ram\."),
+    ("registers", r"u_regs\."),
+    ("register bridge", r"u_cfg_bridge\."),
+    ("sequencer", r"u_seq\."),
+    ("reset synchronizers", r"u_(core|cfg)_reset_sync\."),
+]
+
+# The specification's rows, each with the units it holds.
+PLAN = [
+    ("butterflies (4) and twiddle tables", 26000, ["butterflies", "twiddle table"]),
+    ("transform memory interfaces", 5000, ["transform control and operands", "transform memories"]),
+    ("ingress and Gold generator", 2500, ["ingress and Gold generator"]),
+    ("denoiser and noise floor", 5500, ["denoiser", "noise floor", "profile memory"]),
+    ("Doppler", 11500, ["Doppler"]),
+    ("interpolators and history interfaces", 23500,
+     ["interpolators", "output pass control", "history memories", "weight memory"]),
+    ("registers, bridge, sequencer, egress", 7000,
+     ["registers", "register bridge", "sequencer", "egress", "reset synchronizers"]),
+]
+
+# Cells that the layout adds, by instance name, and the physical cells that are never counted.
+ADDED = [
+    ("clock tree buffers", r"clkbuf_"),
+    ("hold buffers", r"hold\d+$"),
+    ("repair buffers", r"(rebuffer|split|load_slew)\d+$"),
+    ("port buffers", r"(input|output)\d+$|scan_mode_port_buffer"),
+    ("scan lockup latch", r"scan_lockup_\d+$"),
+    ("restructured logic", r"remap\d+$"),
+]
+PHYSICAL = r"(FILLER|DECAP|TAPCELL)"
+CLOCK_GATE = r"ICG"
+SHARED = "shared between units"
+
+
+def unit_of(name):
+    for label, pattern in UNITS:
+        if re.match(pattern, name):
+            return label
+    return None
+
+
+def read_directions(lefs):
+    outputs = defaultdict(set)
+    for path in lefs:
+        master = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                elif words[0] == "PIN" and master:
+                    pin = re.sub(r"\[\d+\]$", "", words[1])
+                elif words[0] == "DIRECTION" and master and pin and words[1].startswith("OUTPUT"):
+                    outputs[master].add(pin)
+    if not outputs:
+        sys.exit("count_units: no pin directions in the LEF files")
+    return outputs
+
+
+class Netlist:
+    def __init__(self):
+        self.masters = {}
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
+        self.driven = {}
+        self.load_pins = defaultdict(list)
+
+    def endpoints(self, cell, through):
+        """Kinds of input that a cell reaches through the cells that through() accepts."""
+        kinds = set()
+        waiting = [cell]
+        seen = {cell}
+        while waiting:
+            for load, pin in self.load_pins.get(self.driven.get(waiting.pop()), ()):
+                if through(load):
+                    if load not in seen:
+                        seen.add(load)
+                        waiting.append(load)
+                elif self.masters[load].startswith("fakeram"):
+                    kinds.add("SRAM input")
+                elif pin == "SI":
+                    kinds.add("scan input")
+                else:
+                    kinds.add("other input")
+        return " and ".join(sorted(kinds)) or "nothing"
+
+    def connect(self, cell, pin, net, outputs):
+        if net is None or re.match(r"\d+'b", net):
+            return
+        base = re.sub(r"\[\d+\]$", "", pin)
+        if base in outputs.get(self.masters[cell], ()):
+            self.drivers[net].append(cell)
+            self.driven[cell] = net
+        else:
+            self.loads[net].append(cell)
+            self.load_pins[net].append((cell, base))
+
+
+def read_verilog(path, outputs):
+    netlist = Netlist()
+    cell = None
+    with open(path) as handle:
+        for line in handle:
+            if cell is None:
+                match = re.match(r"\s+(\w+)\s+(\\\S+|[\w$]+)\s*\(\s*$", line)
+                if match and match.group(1) not in ("module", "input", "output", "wire"):
+                    cell = match.group(2).lstrip("\\")
+                    netlist.masters[cell] = match.group(1)
+                continue
+            if line.strip().startswith(");"):
+                cell = None
+                continue
+            match = re.match(r"\s*\.(\w+)\((.*)\),?\s*$", line)
+            if not match:
+                sys.exit(f"count_units: unread line in {path}: {line.strip()[:80]}")
+            pin, expression = match.groups()
+            nets = [word.strip().lstrip("\\") for word in expression.strip("{} ").split(",")]
+            for net in nets:
+                netlist.connect(cell, pin, net or None, outputs)
+    return netlist
+
+
+def read_def(path, outputs):
+    netlist = Netlist()
+    section = None
+    net = None
+    in_header = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "NETS") and section is None:
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+                continue
+            if section == "COMPONENTS" and words[0] == "-":
+                netlist.masters[words[1].replace("\\", "")] = words[2]
+            elif section == "NETS":
+                if words[0] == "-":
+                    net = words[1].replace("\\", "")
+                    in_header = True
+                if in_header:
+                    head = line.split(" + ")[0]
+                    for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+                        cell = cell.replace("\\", "")
+                        if cell != "PIN":
+                            netlist.connect(cell, pin, net, outputs)
+                    if " + " in line or line.rstrip().endswith(";"):
+                        in_header = False
+    if not netlist.masters or not netlist.loads:
+        sys.exit(f"count_units: no components or nets in {path}")
+    return netlist
+
+
+def attribute(netlist, seeds):
+    """Gives each cell without a unit the units of the nearest seeded cells that it drives."""
+    index = {}
+    labels = []
+    for unit in seeds.values():
+        if unit not in index:
+            index[unit] = len(labels)
+            labels.append(unit)
+    fanout = defaultdict(list)
+    fanin = defaultdict(list)
+    for net, drivers in netlist.drivers.items():
+        for driver in drivers:
+            fanout[driver].extend(netlist.loads.get(net, ()))
+            for load in netlist.loads.get(net, ()):
+                fanin[load].append(driver)
+
+    def cones(edges):
+        masks = {}
+        for start in netlist.masters:
+            if start in seeds or start in masks:
+                continue
+            stack = [(start, iter(edges[start]))]
+            masks[start] = 0
+            while stack:
+                cell, following = stack[-1]
+                step = next(following, None)
+                if step is None:
+                    stack.pop()
+                    if stack:
+                        masks[stack[-1][0]] |= masks[cell]
+                    continue
+                if step in seeds:
+                    masks[cell] |= 1 << index[seeds[step]]
+                elif step in masks:
+                    masks[cell] |= masks[step]
+                else:
+                    masks[step] = 0
+                    stack.append((step, iter(edges[step])))
+        return masks
+
+    ahead = cones(fanout)
+    behind = cones(fanin)
+    units = dict(seeds)
+    # Logic that feeds several units goes to the one of them that also drives it, and logic that feeds no unit
+    # (the outputs' gates) to the units that drive it.
+    for cell, mask in ahead.items():
+        if mask == 0:
+            mask = behind[cell]
+        elif bin(mask).count("1") > 1 and bin(mask & behind[cell]).count("1") == 1:
+            mask &= behind[cell]
+        units[cell] = labels[mask.bit_length() - 1] if bin(mask).count("1") == 1 else SHARED
+    return units
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+    for path in [arguments.netlist, arguments.layout] + arguments.lef:
+        if not os.path.isfile(path):
+            sys.exit(f"count_units: missing {path}")
+    outputs = read_directions(arguments.lef)
+
+    # SYNTHESIZED NETLIST
+    synthesized = read_verilog(arguments.netlist, outputs)
+    macros = {cell for cell, master in synthesized.masters.items() if master.startswith("fakeram")}
+    seeds = {cell: unit_of(cell) for cell in synthesized.masters if unit_of(cell)}
+    missing = [cell for cell in macros if cell not in seeds]
+    if missing:
+        sys.exit(f"count_units: macros without a unit: {missing}")
+    synthesized_units = attribute(synthesized, seeds)
+
+    # LAYOUT
+    layout = read_def(arguments.layout, outputs)
+    kept = {cell: synthesized_units[cell] for cell in layout.masters if cell in synthesized_units}
+    added = {}
+    for cell, master in layout.masters.items():
+        if cell in kept or re.match(PHYSICAL, master):
+            continue
+        kind = next((label for label, pattern in ADDED if re.match(pattern, cell)), None)
+        if kind is None and master.startswith("TIE"):
+            kind = "tie cells"
+        if kind is None:
+            sys.exit(f"count_units: layout cell {cell} ({master}) is neither synthesized nor of a known kind")
+        added[cell] = kind
+    layout_units = attribute(layout, kept)
+
+    # COUNTS
+    def tally(netlist, units, skip=()):
+        counts = Counter()
+        for cell, master in netlist.masters.items():
+            if cell in macros or cell in skip or re.match(PHYSICAL, master):
+                continue
+            counts["clock gates" if re.match(CLOCK_GATE, master) else units[cell]] += 1
+        return counts
+
+    synthesized_counts = tally(synthesized, synthesized_units)
+    # Restructured logic stays with its unit; the buffers, tree and ties are rows of their own.
+    layout_counts = tally(layout, layout_units, skip={cell for cell, kind in added.items() if kind != "restructured logic"})
+    added_counts = Counter(kind for kind in added.values() if kind != "restructured logic")
+    restructured = Counter(layout_units[cell] for cell, kind in added.items() if kind == "restructured logic")
+    dropped = Counter(synthesized_units[cell] for cell in synthesized.masters
+                      if cell not in layout.masters and cell not in macros)
+
+    print(f"{'row / unit':44s} {'plan':>8s} {'synthesized':>12s} {'layout':>8s}")
+    for row, plan, members in PLAN:
+        total_synthesized = sum(synthesized_counts[unit] for unit in members)
+        total_layout = sum(layout_counts[unit] for unit in members)
+        print(f"{row:44s} {plan:8d} {total_synthesized:12d} {total_layout:8d}")
+        for unit in members:
+            print(f"  {unit:42s} {'':8s} {synthesized_counts[unit]:12d} {layout_counts[unit]:8d}")
+    for extra in ("clock gates", SHARED):
+        print(f"{extra:44s} {'':8s} {synthesized_counts[extra]:12d} {layout_counts[extra]:8d}")
+    for kind in sorted(added_counts):
+        print(f"{'layout: ' + kind:44s} {'':8s} {0:12d} {added_counts[kind]:8d}")
+    synthesized_total = sum(synthesized_counts.values())
+    layout_total = sum(layout_counts.values()) + sum(added_counts.values())
+    print(f"{'layout: all added cells':44s} {'':8s} {0:12d} {sum(added_counts.values()):8d}")
+    print(f"{'total':44s} {sum(plan for _, plan, _ in PLAN):8d} {synthesized_total:12d} {layout_total:8d}")
+    print(f"restructured logic in the layout, by unit (included above): {dict(restructured.most_common())}")
+    for kind in sorted(added_counts):
+        where = Counter(layout_units[cell] for cell, each in added.items() if each == kind)
+        print(f"{kind}, by the unit they serve: {dict(where.most_common(6))}")
+    print(f"synthesized cells the layout removed, by unit (excluded above): {dict(dropped.most_common())}")
+    buffered = {cell for cell, kind in added.items() if kind in ("hold buffers", "repair buffers")}
+    reach = Counter(layout.endpoints(cell, buffered.__contains__) for cell, kind in added.items() if kind == "hold buffers")
+    print(f"hold buffers, by the inputs they lead to: {dict(reach.most_common())}")
+
+    known = {label for label, _ in UNITS} | {"clock gates", SHARED}
+    stray = [unit for unit in list(synthesized_counts) + list(layout_counts) if unit not in known]
+    if stray:
+        sys.exit(f"count_units: counts outside the table: {stray}")
+
+
+if __name__ == "__main__":
+    main()

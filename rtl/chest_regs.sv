@@ -263,11 +263,13 @@ module chest_regs
 
   // READ MUX
   logic [31:0]       register_rdata;
-  logic [14:0][15:0] threshold_word;
+  logic [15:0][15:0] threshold_word;   // word 15 is a zero pad
 
-  assign threshold_word = (hit_th[0] ? staged_th[0] : '0)
-                        | (hit_th[1] ? staged_th[1] : '0)
-                        | (hit_th[2] ? staged_th[2] : '0);
+  // The table is padded to 16 words so that no index passes its end, which the equivalence proof would
+  // otherwise have to take as x. The pad word is never returned.
+  assign threshold_word = {16'd0, (hit_th[0] ? staged_th[0] : '0)
+                                | (hit_th[1] ? staged_th[1] : '0)
+                                | (hit_th[2] ? staged_th[2] : '0)};
 
   always_comb begin
     register_rdata = '0;

@@ -279,6 +279,17 @@ requester that drops ``cfg_req`` before ``cfg_ack`` breaks the protocol.
 The access that was captured is still performed, and ``cfg_ack`` then
 rises for one cycle.
 
+The capture edge of step 2 is the only edge at which the block reads
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` for an access. After an
+access the block is idle again from the second ``cfg_clk`` edge after the
+one at which ``cfg_ack`` fell, so a request raised before then is captured
+at that edge. Inputs that change before the capture edge are taken as they
+stand at it. A requester that changes them after it while ``cfg_req``
+stays high breaks step 1, but the access is not altered. The block
+performs the captured access, also when a core reset makes it perform the
+access again, and a read returns the data of the captured address. The
+inputs are next read at the capture edge of the following access.
+
 Registers
 ---------
 

@@ -510,6 +510,15 @@ The request level falls at the edge that raises ``cfg_ack``, so a core
 reset after that edge finds no request and an acknowledged access is not
 repeated.
 
+In function mode the flag is high from the second ``cfg_clk`` edge after
+``core_rst_n`` rises. For an access held across the reset, the bridge
+leaves its wait at the third edge and raises the request level at the
+fourth, and ``cfg_ack`` rises no earlier than the seventh, since the done
+level takes two edges through its synchronizer and the ack one more. In
+``scan_mode`` the flag bypasses its flops, as the reset synchronizers do,
+and follows ``core_rst_n``, so each of these steps comes exactly two edges
+sooner.
+
 A configuration reset alone clears ``cfg_ack`` at once, with the
 configuration-side state and the request level that goes to the core. The
 core domain runs on. An access that the core has already taken is

@@ -15,6 +15,8 @@ module chest_tb;
   localparam real DRIVE_NS = 0.1;              // input change after a core_clk edge
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_AREA_ID = 16'h0010;
+  localparam logic [15:0] ADDR_GAP_LIMIT = 16'h001C;
+  localparam logic [31:0] GAP_LIMIT_RESET = 32'h0020_0000;
   localparam logic [31:0] ID_VALUE = 32'h4348_0000 | CHAINS;
   localparam logic [127:0] EXPECT_END = '1;
 
@@ -713,6 +715,100 @@ module chest_tb;
     $display("cfg_reset: %0d writes cut by a cfg reset", $size(delays));
   endtask
 
+  // Capture edge is the first edge with cfg_req high, since the previous access ended four edges before. One
+  // nanosecond after it every input moves to another access and stays there until cfg_ack. With core_reset a
+  // core reset of 40 ns follows, so the bridge launches the access a second time.
+  task automatic cfg_moved_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                  input bit moved_write, input logic [15:0] moved_addr,
+                                  input logic [31:0] moved_wdata, input bit core_reset,
+                                  output logic [31:0] rdata);
+    int waited;
+    repeat (3) @(posedge cfg_clk);
+    #(1.0);
+    cfg_write = write;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1'b1;
+
+    @(posedge cfg_clk);
+    #(1.0);
+    cfg_write = moved_write;
+    cfg_addr = moved_addr;
+    cfg_wdata = moved_wdata;
+    if (core_reset) begin
+      #(2.0);
+      reset_now(1'b1, 1'b0, 40.0);
+    end
+
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(1.0);
+      waited++;
+      if (waited > WAIT_LIMIT / 10) begin
+        flag_error($sformatf("no cfg_ack for the access to 0x%04h with moved inputs", addr));
+        finish_run(1'b0);
+      end
+    end while (cfg_ack !== 1'b1);
+    rdata = cfg_rdata;
+    cfg_req = 1'b0;
+    do begin
+      @(posedge cfg_clk);
+      #(1.0);
+    end while (cfg_ack !== 1'b0);
+  endtask
+
+  // Inputs that move after the capture edge while cfg_req stays high must not change the access.
+  task automatic cfg_hold_part();
+    logic [31:0] data;
+    cfg_check_reg(ADDR_AREA_ID, '1, 32'h0, "AREA_ID after reset");
+    cfg_moved_access(1'b1, ADDR_AREA_ID, 32'h0000_00a5, 1'b1, ADDR_GAP_LIMIT, 32'h0012_3456, 1'b0, data);
+    cfg_check_reg(ADDR_AREA_ID, '1, 32'h0000_00a5, "AREA_ID written with inputs moved after capture");
+    cfg_check_reg(ADDR_GAP_LIMIT, '1, GAP_LIMIT_RESET, "GAP_LIMIT after a write to AREA_ID moved to it");
+
+    cfg_moved_access(1'b0, ADDR_ID, 32'h0, 1'b1, ADDR_AREA_ID, 32'h0000_00ff, 1'b0, data);
+    if (data !== ID_VALUE)
+      flag_error($sformatf("read of ID with inputs moved after capture gave %08h, expected %08h", data, ID_VALUE));
+    cfg_check_reg(ADDR_AREA_ID, '1, 32'h0000_00a5, "AREA_ID after a read of ID moved to a write of it");
+
+    cfg_moved_access(1'b1, ADDR_AREA_ID, 32'h0000_005c, 1'b1, ADDR_GAP_LIMIT, 32'h0065_4321, 1'b1, data);
+    cfg_check_reg(ADDR_AREA_ID, '1, 32'h0000_005c, "AREA_ID after a moved write repeated through a core reset");
+    cfg_check_reg(ADDR_GAP_LIMIT, '1, GAP_LIMIT_RESET, "GAP_LIMIT after a moved write repeated through a core reset");
+    $display("regs: 3 accesses with inputs moved after capture");
+  endtask
+
+  // A write held across a core reset of 40 ns that ends 3 ns after a cfg_clk edge. In function mode the
+  // core-up flag rises at the second edge after the release, so cfg_ack comes at the seventh edge or later.
+  // In scan mode the flag follows the port, so cfg_ack comes exactly two edges sooner.
+  task automatic core_up_part();
+    int edges [2];
+    for (int mode = 0; mode < 2; mode++) begin
+      scan_mode = 1'(mode);
+      fork
+        cfg_write_reg(ADDR_AREA_ID, 32'(8'h70 + mode));
+        begin
+          @(posedge cfg_req);
+          @(posedge cfg_clk);
+          #(3.0);
+          reset_now(1'b1, 1'b0, 40.0);
+          edges[mode] = 0;
+          do begin
+            @(posedge cfg_clk);
+            #(0.1);
+            edges[mode]++;
+          end while (cfg_ack !== 1'b1 && edges[mode] < 20);
+        end
+      join
+      cfg_check_reg(ADDR_AREA_ID, '1, 32'(8'h70 + mode), $sformatf("AREA_ID after a write held across a core reset, scan_mode %0d", mode));
+    end
+    scan_mode = 1'b0;
+    if (edges[0] < 7)
+      flag_error($sformatf("cfg_ack %0d cfg_clk edges after a core reset, expected 7 or more", edges[0]));
+    if (edges[1] != edges[0] - 2)
+      flag_error($sformatf("cfg_ack %0d cfg_clk edges after a core reset in scan mode, expected %0d", edges[1], edges[0] - 2));
+    $display("reset_xfer: cfg_ack %0d cfg_clk edges after a core reset, %0d in scan mode", edges[0], edges[1]);
+  endtask
+
   // MAIN
   initial begin : main
     int late;
@@ -746,12 +842,16 @@ module chest_tb;
       reset_min_part();
     end else begin
       reset_now(1'b1, 1'b1, 100.0);
-      if (test_name == "reset_xfer")
+      if (test_name == "reset_xfer") begin
         reset_xfer_part();
-      else if (test_name == "cfg_reset")
+        core_up_part();
+      end else if (test_name == "cfg_reset") begin
         cfg_reset_part();
+      end else if (test_name == "regs") begin
+        cfg_hold_part();
+      end
     end
-    if (test_name inside {"reset_min", "reset_xfer", "cfg_reset"}) begin
+    if (test_name inside {"reset_min", "reset_xfer", "cfg_reset", "regs"}) begin
       @(posedge cfg_clk);
       #(1.0);
       reset_now(1'b1, 1'b1, 100.0);

@@ -952,6 +952,13 @@ the interface document, section Pin order. From here on an RTL change needs
 a reason from a report, a review or a failing test, and is recorded with
 that reason in the run records.
 
+One change followed, at commit acb9482. The equivalence proof had to take
+the reference as don't-care where it held x, and one source was the
+read-back of the threshold table, whose odd-word index could pass the end
+of its 15 words. The table is padded with a zero word that is never
+returned, so read data, ports and pin order are unchanged, and the proof
+now runs with every x of the reference left free.
+
 Test inputs
 -----------
 

@@ -63,7 +63,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(call run_stage,eco,7_eco)
 
 # LAYOUT PICTURE (OpenROAD, since laypnr draws none)
-PICTURE_STAGE ?= 6_route
+PICTURE_STAGE ?= $(FINAL)
 PICTURE_WIDTH ?= 560
 
 picture: doc/$(DESIGN)_layout.png

@@ -155,7 +155,9 @@ early: $(BUILD)/3_place.odb
 
 ci-flow: gds check-flow check-floorplan early equiv
 
-# Whole sign-off from the sources: layout to GDS, the command, then the project's own checks.
-signoff: gds
+# Whole sign-off from the sources: layout to GDS and the views that the sign-off compares with the committed ones,
+# the command, then the project's own checks and the hand-off views with their checks.
+signoff: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 	$(MAKE) checks
+	$(MAKE) handoff

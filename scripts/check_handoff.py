@@ -6,12 +6,17 @@ import re
 import subprocess
 import sys
 
+from handoff_liberty import liberty_groups, liberty_pins
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True)
 parser.add_argument("--design", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
-parser.add_argument("--constraints", nargs="+", required=True)
+parser.add_argument("--sdc", nargs="+", required=True, help="the stand-alone constraints in --dir")
+parser.add_argument("--interface", required=True, help="the interface document with the frozen pin order")
+parser.add_argument("--settings", required=True)
+parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--slow", default="ss")
 parser.add_argument("--fast", default="ff")
@@ -47,10 +52,14 @@ views = {kind: view(f"{design}.{kind}") for kind in ("gds", "lef", "v")}
 for corner in args.corners:
     views[f"{corner}.lib"] = view(f"{design}_{corner}.lib")
     views[f"{corner}.spef"] = view(f"{design}_{corner}.spef")
-for source in args.constraints:
-    copy = view(os.path.basename(source))
-    if copy and not filecmp.cmp(source, copy, shallow=False):
-        fail(f"{copy}: differs from {source}")
+for name in args.sdc:
+    path = view(name)
+    if path:
+        with open(path) as handle:
+            text = handle.read()
+        left = [word for word in ("at_mean_arrival", "mean_clock_arrival", "/opt/", "source ") if word in text]
+        if left:
+            fail(f"{path}: still needs the sign-off helper or another file ({', '.join(left)})")
 if views["gds"] and not filecmp.cmp(args.gds, views["gds"], shallow=False):
     fail(f"{views['gds']}: differs from {args.gds}")
 
@@ -127,48 +136,115 @@ if views["lef"]:
         fail(f"{views['lef']}: direction differs from the netlist on {sorted(wrong)[:5]}")
 
 
-# LIBERTY
-def liberty_groups(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S).replace("\\\n", " ")
-    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
-    root = {"type": "root", "args": [], "attrs": {}, "groups": []}
-    stack = [root]
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "}":
-            stack.pop()
-            index += 1
-        elif index + 1 < len(tokens) and tokens[index + 1] == ":":
-            end = tokens.index(";", index)
-            stack[-1]["attrs"][token] = " ".join(tokens[index + 2:end]).strip('"')
-            index = end + 1
-        elif index + 1 < len(tokens) and tokens[index + 1] == "(":
-            close = tokens.index(")", index)
-            values = [value.strip('"') for value in tokens[index + 2:close] if value != ","]
-            if close + 1 < len(tokens) and tokens[close + 1] == "{":
-                group = {"type": token, "args": values, "attrs": {}, "groups": []}
-                stack[-1]["groups"].append(group)
-                stack.append(group)
-                index = close + 2
-            else:
-                stack[-1]["attrs"].setdefault(token, values)
-                index = close + 2 if close + 1 < len(tokens) and tokens[close + 1] == ";" else close + 1
+# FROZEN PIN ORDER
+# The interface document's table gives each edge its ports in order, bus bits from 0 up; its text gives the pitch
+# and the layers. The abstract's pins must stand exactly so.
+def settings_value(name):
+    with open(args.settings) as handle:
+        match = re.search(rf"^set\s+{name}\s+(\S+)", handle.read(), re.M)
+    if not match:
+        fail(f"{args.settings}: no {name}")
+        return None
+    return match.group(1)
+
+
+def interface_order():
+    with open(args.interface) as handle:
+        text = handle.read()
+    section = re.search(r"^Pin order\n-+\n(.*?)(?=^\S[^\n]*\n[=-]+\n)", text, re.S | re.M)
+    if not section:
+        fail(f"{args.interface}: no section Pin order")
+        return None
+    body = section.group(1)
+    prose = " ".join(body.split())
+    pitch = re.search(r"pitch of ([\d.]+) um", prose)
+    layers = re.search(r"west and east pins on (M\d+) and south pins on (M\d+)", prose)
+    rows = re.findall(r"^   \* - (west|east|north|south)\n     - (.*?)\n     - (.*?)\n(?=   \* |\Z|\n)", body, re.S | re.M)
+    if not pitch or not layers or not rows:
+        fail(f"{args.interface}: Pin order has no pitch, layers or table rows")
+        return None
+    edges = {}
+    for edge, order, placement in rows:
+        edges[edge] = {"names": re.findall(r"``(\w+)``", order), "placement": " ".join(placement.split())}
+    return float(pitch.group(1)), {"west": layers.group(1), "east": layers.group(1), "south": layers.group(2)}, edges
+
+
+order = interface_order() if views["lef"] else None
+if order and die:
+    pitch, layers, edges = order
+    margin = float(settings_value("core_margin") or 0)
+    halo = float(settings_value("macro_halo") or 0)
+    core_height = die[1] - 2 * margin
+    shapes = {}
+    for name, body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", lef, re.S | re.M):
+        rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", body)
+        if rect:
+            x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
+            shapes[name.replace("\\", "")] = (rect.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
+    listed = set()
+    for edge, row in edges.items():
+        bits = []
+        for name in row["names"]:
+            found = sorted((int(re.search(r"\[(\d+)\]$", port).group(1)), port) for port in ports
+                           if port.startswith(name + "[") and re.fullmatch(rf"{name}\[\d+\]", port))
+            bits.extend([port for _, port in found] if found else [name] if name in ports else [])
+            if not found and name not in ports:
+                fail(f"{args.interface}: {name} on the {edge} edge is no port of the netlist")
+        listed.update(bits)
+        missing = [bit for bit in bits if bit not in shapes]
+        if missing:
+            fail(f"{views['lef']}: no pin shape for {missing[:5]}")
+            continue
+        along = 1 if edge in ("west", "east") else 0
+        sides = {"west": (0, 0.0), "east": (0, die[0]), "south": (1, 0.0), "north": (1, die[1])}
+        axis, level = sides[edge]
+        positions = [shapes[bit][1 + along] for bit in bits]
+        wrong_edge = [bit for bit in bits if abs(shapes[bit][1 + axis] - level) > 0.5]
+        wrong_layer = [bit for bit in bits if shapes[bit][0] != layers.get(edge)]
+        if wrong_edge or wrong_layer:
+            fail(f"{views['lef']}: {edge} pins off the edge {wrong_edge[:5]} or off {layers.get(edge)} {wrong_layer[:5]}")
+        descending = "north to south" in row["placement"]
+        steps = [(first - second) if descending else (second - first) for first, second in zip(positions, positions[1:])]
+        out_of_order = [bits[index + 1] for index, step in enumerate(steps) if abs(step - pitch) > 0.0015]
+        if out_of_order:
+            fail(f"{views['lef']}: {edge} edge breaks the order or the {pitch} um pitch at {out_of_order[:5]}")
+        middle = (positions[0] + positions[-1]) / 2
+        if "middle of the core" in row["placement"]:
+            target = margin + core_height / 2
+        elif "quarter of the core" in row["placement"]:
+            target = margin + core_height / 4
         else:
-            index += 1
-    return root
+            target = None
+        if target is not None and abs(middle - target) > pitch:
+            fail(f"{views['lef']}: {edge} pins centred at {middle:.3f} um, not at {target:.3f} um")
+        anchor = re.search(r"starting two halos east of ``(\w+)``", row["placement"])
+        if anchor:
+            instance = None
+            with open(args.def_file) as handle:
+                for line in handle:
+                    placed = re.match(rf"\s*-\s+u_{anchor.group(1)}\S*\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                    # The macro itself, not the registers named after it.
+                    if placed and os.path.isfile(os.path.join(args.platform, "lef", f"{placed.group(1)}.lef")):
+                        instance = placed.groups()
+                        break
+            if not instance:
+                fail(f"{args.def_file}: no placed instance of {anchor.group(1)}")
+            else:
+                master, x, y, facing = instance
+                with open(os.path.join(args.platform, "lef", f"{master}.lef")) as handle:
+                    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read())
+                width = float(size.group(1 if facing in ("N", "S", "FN", "FS") else 2))
+                start = int(x) / units + width + 2 * halo
+                if abs(positions[0] - start) > pitch:
+                    fail(f"{views['lef']}: south pins start at {positions[0]:.3f} um, not at {start:.3f} um")
+        print(f"pin order {edge}: {len(bits)} pins on {layers.get(edge)}, {bits[0]} at {positions[0]:.3f} to "
+              f"{bits[-1]} at {positions[-1]:.3f} um")
+    unlisted = sorted(set(lef_pins) - listed)
+    if unlisted:
+        fail(f"{views['lef']}: pins outside the frozen order {unlisted[:5]}")
 
 
-def liberty_pins(cell):
-    for group in cell["groups"]:
-        if group["type"] == "pin":
-            yield group["args"][0], group
-        elif group["type"] == "bus":
-            for member in group["groups"]:
-                if member["type"] == "pin":
-                    yield member["args"][0], member
-
-
+# LIBERTY
 clocks = [clock["port"] for clock in json.load(open("design.json")).get("clocks", [])]
 clock_to_output = {}
 for corner in args.corners:

@@ -2,10 +2,14 @@ include = "signoff/chest.limits.toml"
 design = "design.json"
 patience = 3
 
+# An experiment's layout is judged with -D build=build/NAME.
+[vars]
+build = "build/chest"
+
 [files]
-synth = "build/chest/synth/chest.v"
-def = "build/chest/7_eco.def"
-gds = "build/chest/6_final.gds"
+synth = "$build/synth/chest.v"
+def = "$build/7_eco.def"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -63,3 +67,13 @@ reason = "held data, read only while the synchronized request or done level is s
 
 [power]
 workload = "test=workload"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models in views/ are copies of what 'make handoff' builds from the final layout.
+[[rebuilt]]
+committed = "views/chest.lef"
+built = "$build/handoff/chest.lef"
+
+[[rebuilt]]
+committed = "views/chest_*.lib"
+built = "$build/handoff/chest_*.lib"

@@ -36,18 +36,27 @@ if {[llength $unpropagated]} {
 }
 
 # PORT PATHS
-# Several start points an end point, so that a path the sign-off lists is found even where another port ties it.
+# Inputs one at a time, so that each end point's path from that input is its worst one; enumerating the paths of
+# all inputs together returned a lesser path of a pair that other inputs crowded out. Outputs list several start
+# points an end point.
 set out [open $::env(CHECK_OUT).tmp w]
 set count 0
-foreach side {max min} {
-    foreach {direction points} [list from [all_inputs] to [all_outputs]] {
-        foreach end [find_timing_paths -$direction $points -path_delay $side -group_path_count 1000000 \
-                -endpoint_path_count 10 -unique_paths_to_endpoint] {
-            puts $out [join [list $side $direction [get_full_name [get_property $end startpoint]] \
-                [get_full_name [get_property $end endpoint]] [format %.4f [get_property $end slack]]] \t]
-            incr count
-        }
+proc record_paths {out side direction path_ends} {
+    set found 0
+    foreach end $path_ends {
+        puts $out [join [list $side $direction [get_full_name [get_property $end startpoint]] \
+            [get_full_name [get_property $end endpoint]] [format %.4f [get_property $end slack]]] \t]
+        incr found
     }
+    return $found
+}
+foreach side {max min} {
+    foreach port [all_inputs] {
+        incr count [record_paths $out $side from [find_timing_paths -from $port -path_delay $side \
+            -group_path_count 1000000 -endpoint_path_count 1]]
+    }
+    incr count [record_paths $out $side to [find_timing_paths -to [all_outputs] -path_delay $side \
+        -group_path_count 1000000 -endpoint_path_count 10 -unique_paths_to_endpoint]]
 }
 close $out
 file rename -force $::env(CHECK_OUT).tmp $::env(CHECK_OUT)

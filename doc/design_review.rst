@@ -16,12 +16,11 @@ sound.
 
 The covering runs are testbench runs, each selected by ``+test=NAME``,
 except where a row names a netlist simulation, the floorplan check or a
-placement. The status is that of the first passing whole sign-off (run
-record "First passing whole sign-off"), whose bench, gate-level, crossing
-and timing checks ran the named runs, and of the project's own checks on
-the same layout (run record "Own checks and the noise-floor path"), which
-ran the floorplan check on the routed layout and the four-state reset
-simulation.
+placement. The status is that of the whole sign-off of commit f718ef9 (run record
+"Whole sign-off of the closure"), whose bench, gate-level, crossing and
+timing checks ran the named runs, and of the project's own checks on the
+same layout, which ran the floorplan check on the routed layout and the
+four-state reset simulation.
 
 .. list-table::
    :header-rows: 1
@@ -115,9 +114,10 @@ simulation.
        channels.
      - floorplan check (utilization, macro placement), first placement's
        density map
-     - passes, with 821 hold buffers at the SRAM inputs of the routed
-       layout (run record "Worst paths and cells by unit on the
-       signed-off layout")
+     - passes, with 1,466 hold buffers at the SRAM inputs of the routed
+       layout, 821 before the SRAM clocks were balanced with the
+       registers (run records "Worst paths and cells by unit on the
+       signed-off layout" and "Clock tree for the floorplan")
    * - N1
      - The core could sample ``cfg_addr`` and ``cfg_wdata`` before they
        settled. They may settle 4.5 ns after the ``cfg_clk`` edge, but a

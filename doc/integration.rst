@@ -3,14 +3,24 @@ Integration notes
 =================
 
 ``chest`` is delivered as a hard macro for the modem's top level. The modem carries two
-instances, one per receive-antenna pair, each built with ``CHAINS`` = 2. These notes say
-what the top level needs to place, connect, clock and time it. The figures are those of the
-signed-off layout (run record "First passing whole sign-off").
+instances, one per receive-antenna pair, each built with ``CHAINS`` = 2, placed between the
+demodulator (west, pilots in) and the equalizer (east, estimates out). These notes say what the
+top level needs to place, connect, clock, power and time it.
+
+Every figure below is from the final layout of commit f718ef9 (stage ``7_eco``): its whole
+sign-off (run record "Whole sign-off of the closure"), its own checks (``make checks``), and
+``make handoff`` and ``make handoff-report`` on it. The views in ``views/`` are those of this
+layout.
 
 Views
 =====
 
-``make handoff`` writes every view into ``build/chest/handoff/`` from the final layout:
+``make handoff`` writes every view from the final layout into ``$(BUILD)/handoff/``, checks
+them (``check.txt``, ``sdc_check.txt``) and stops on any failure. ``make handoff-commit`` then
+copies the abstract and the three timing models to ``views/``, which is committed. Each of
+those files begins with a comment naming the make target that wrote it, and holds no date or
+path, so a rebuild of the same layout gives the same bytes. The sign-off compares the
+committed copies with a fresh build (``[[rebuilt]]`` in the sign-off configuration).
 
 .. list-table::
    :header-rows: 1
@@ -18,15 +28,15 @@ Views
    * - view
      - file
      - notes
+   * - abstract
+     - ``views/chest.lef``
+     - 291 signal pins, VDD and VSS on M9, obstructions on M1 to M9
+   * - timing
+     - ``views/chest_ss.lib``, ``chest_tt.lib``, ``chest_ff.lib``
+     - functional mode, one session a corner, from constraints without driving cells
    * - layout
      - ``chest.gds``
      - the SRAMs are the kit's abstract macros and carry no transistors
-   * - abstract
-     - ``chest.lef``
-     - 291 signal pins, VDD and VSS on M9, obstructions on M1 to M9
-   * - timing
-     - ``chest_ss.lib``, ``chest_tt.lib``, ``chest_ff.lib``
-     - one session per corner, functional mode, from constraints without driving cells
    * - netlist
      - ``chest.v``
      - final netlist without fill and tap cells
@@ -34,53 +44,547 @@ Views
      - ``chest_ss.spef``, ``chest_tt.spef``, ``chest_ff.spef``
      - the kit has one set of extraction rules, so the three describe the same wires
    * - constraints
-     - ``chest_func.sdc``, ``chest_shift.sdc``, ``chest_crossings.tcl``
-     - both modes source the sign-off command's SDC helper from the machine
+     - ``chest_func_ss.sdc`` and so on, one per mode and corner
+     - stand alone, see below
 
-The SRAM timing inside the views rests on the kit's typical-only SRAM models, derated by
-10%, so SRAM paths are estimates.
+For the top level, read the kit's technology and cell LEFs and then ``views/chest.lef``. Load
+one Liberty model per corner, in a session of its own or with ``define_corners`` and
+``read_liberty -corner``. A model loaded into a corner that is not its own gives that corner
+the wrong clock-to-output.
 
 Size and pins
 =============
 
 The die is 250.56 x 168.48 um with a core of 246.24 x 164.16 um. The pin order is frozen
-(interface document, section Pin order): ``pilot_`` on the west edge around its middle,
+(interface document, section "Pin order"): ``pilot_`` on the west edge around its middle,
 ``est_`` on the lower half of the east edge, and the clocks, resets, register port and scan
-ports on the south edge. Signal pins sit on M4 (west and east) and M5 (south). Signals in
-the block use M2 to M7; M8 and M9 carry only the power mesh, so the top level may route
-signals over the block on M8 and M9 only where its own power plan leaves room.
+ports on the south edge. Signal pins sit on M4 (west and east) and M5 (south) at a pitch of
+0.192 um. ``make handoff`` holds the abstract's pins to the interface document's table, by
+name, order, pitch, layer and place along each edge, and fails on any pin that has moved.
+From the abstract of this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - first
+     - last
+   * - west
+     - 85 on M4
+     - ``pilot_valid`` at y = 92.412 um
+     - ``pilot_subcarrier[10]`` at y = 76.284 um
+   * - east
+     - 85 on M4
+     - ``est_valid`` at y = 51.372 um
+     - ``est_subcarrier[10]`` at y = 35.244 um
+   * - south
+     - 121 on M5
+     - ``core_clk`` at x = 149.100 um
+     - ``scan_out[15]`` at x = 172.140 um
+
+Signals in the block use M2 to M7. M8 and M9 carry only the block's power mesh, so the top
+level may route signals over the block on M8 and M9 only where its own power plan leaves room.
+Pins are reached from outside the die edge on their own layer. Keep the top's own M4 and M5
+wires off the pin rows (y = 76.2 to 92.5 um west, 35.2 to 51.4 um east, x = 149.1 to 172.2 um
+south) except for the connections to the pins.
+
+Clocks
+======
+
+``core_clk`` (0.709 ns) and ``cfg_clk`` (10 ns) are asynchronous. Every crossing inside the
+block is synchronized, so the top level times the two apart.
+
+The demodulator and the equalizer balance their ``core_clk`` trees to the block's insertion
+delay. The own clock check (``make check-clock``, run record "Whole sign-off of the closure")
+gives, from the ``core_clk`` pin, with the constraints' BUFx4 driver on the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest register
+     - latest sink
+     - skew, registers
+     - skew, all sinks
+     - mean arrival (sign-off)
+   * - SS
+     - 258.8 ps
+     - 283.7 ps
+     - 24.9 ps
+     - 25.9 ps
+     - 257.2 ps
+   * - TT
+     - 188.1 ps
+     - 207.7 ps
+     - 19.6 ps
+     - 19.6 ps
+     - 188.5 ps
+   * - FF
+     - 146.7 ps
+     - 164.6 ps
+     - 17.9 ps
+     - 17.9 ps
+     - 149.6 ps
+
+The SRAM clock pins arrive inside the registers' window (specification, section "Clock
+tree"). The sign-off's skew figure is 24.9 ps. The driver and the wire to the root buffer take
+16.8 to 19.1 ps of the SS insertion and 3.2 to 4.0 ps of ``cfg_clk``'s (``make handoff``,
+``sdc_check/func_ss.log``). At the top level the real driver replaces them, so a tree balanced
+to the block aims at the figures above less that share. The specification allows 380 ps of
+insertion and 60 ps of skew.
+
+Timing models
+=============
+
+The models come from the functional constraints without driving cells, so their arcs start
+at the block's pins with the clock's own transition. The table (``make handoff-report``,
+``handoff/ports.rst``) gives each model's figure for the worst bit of each bus, at ideal
+clock and data transitions and with 10 fF outside each output, beside the same figure taken
+from the sign-off's port slacks at that corner (setup and hold of an input, and the clock to
+output of an output, all from the edge at ``core_clk``'s or ``cfg_clk``'s pin). A * marks a
+difference over the record's tolerance of 14.2 ps (2% of the period). "No path" means that
+no path of those ports is the worst at its end point in the sign-off's report, which lists
+only those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - SS model
+     - SS sign-off
+     - TT model
+     - TT sign-off
+     - FF model
+     - FF sign-off
+   * - ``cfg_ack``
+     - clock to output, max
+     - 289.8 *
+     - 310.0
+     - 207.7
+     - 221.8
+     - 161.0
+     - 171.8
+   * - ``cfg_ack``
+     - clock to output, min
+     - 202.1
+     - 195.7
+     - 144.3
+     - 139.6
+     - 110.5
+     - 106.8
+   * - ``cfg_addr``
+     - setup
+     - 51.1
+     - no path
+     - 31.5
+     - no path
+     - 22.9
+     - no path
+   * - ``cfg_addr``
+     - hold
+     - 7.8
+     - 11.2
+     - 8.8
+     - 11.0
+     - 11.3
+     - 12.9
+   * - ``cfg_rdata``
+     - clock to output, max
+     - 198.9 *
+     - 213.3
+     - 138.8
+     - 148.8
+     - 104.8
+     - 112.2
+   * - ``cfg_rdata``
+     - clock to output, min
+     - 172.8
+     - 169.2
+     - 124.2
+     - 121.3
+     - 95.5
+     - 93.1
+   * - ``cfg_req``
+     - setup
+     - 397.1
+     - 386.2
+     - 276.9
+     - 269.8
+     - 210.5
+     - 205.2
+   * - ``cfg_req``
+     - hold
+     - -9.7
+     - -5.1
+     - -4.6
+     - -1.6
+     - 0.6
+     - 2.9
+   * - ``cfg_wdata``
+     - setup
+     - 67.2
+     - no path
+     - 41.7
+     - no path
+     - 30.6
+     - no path
+   * - ``cfg_wdata``
+     - hold
+     - 7.0
+     - 10.9
+     - 8.6
+     - 11.0
+     - 11.1
+     - 12.9
+   * - ``cfg_write``
+     - setup
+     - 46.6
+     - no path
+     - 27.9
+     - no path
+     - 20.4
+     - no path
+   * - ``cfg_write``
+     - hold
+     - 7.4
+     - 10.8
+     - 8.6
+     - 10.8
+     - 11.2
+     - 12.8
+   * - ``est_data``
+     - clock to output, max
+     - 395.5 *
+     - 443.7
+     - 284.2 *
+     - 316.6
+     - 219.4 *
+     - 243.0
+   * - ``est_data``
+     - clock to output, min
+     - 342.0
+     - 349.8
+     - 248.7
+     - 252.4
+     - 194.5
+     - 195.9
+   * - ``est_ready``
+     - setup
+     - 107.4 *
+     - 83.9
+     - 70.9 *
+     - 55.6
+     - 53.7
+     - 43.1
+   * - ``est_ready``
+     - hold
+     - 163.4 *
+     - 183.2
+     - 125.3
+     - 137.8
+     - 101.3
+     - 109.5
+   * - ``est_subcarrier``
+     - clock to output, max
+     - 373.9 *
+     - 418.5
+     - 268.3 *
+     - 298.4
+     - 207.4 *
+     - 229.2
+   * - ``est_subcarrier``
+     - clock to output, min
+     - 338.5
+     - 346.1
+     - 246.4
+     - 249.9
+     - 192.8
+     - 194.0
+   * - ``est_symbol``
+     - clock to output, max
+     - 431.8 *
+     - 478.6
+     - 308.9 *
+     - 340.5
+     - 239.9 *
+     - 263.0
+   * - ``est_symbol``
+     - clock to output, min
+     - 388.9
+     - 395.5
+     - 282.3
+     - 285.0
+     - 221.1
+     - 221.7
+   * - ``est_valid``
+     - clock to output, max
+     - 469.6 *
+     - 521.7
+     - 344.2 *
+     - 380.2
+     - 273.5 *
+     - 299.9
+   * - ``est_valid``
+     - clock to output, min
+     - 373.5
+     - 379.2
+     - 272.9
+     - 275.3
+     - 215.6
+     - 216.1
+   * - ``pilot_data``
+     - setup
+     - -11.6 *
+     - -33.0
+     - -24.1
+     - -38.0
+     - -27.6
+     - -37.1
+   * - ``pilot_data``
+     - hold
+     - 145.6 *
+     - 169.7
+     - 112.5 *
+     - 127.8
+     - 97.7
+     - 107.9
+   * - ``pilot_ready``
+     - clock to output, max
+     - 462.7 *
+     - 514.8
+     - 340.9 *
+     - 377.3
+     - 271.4 *
+     - 298.1
+   * - ``pilot_ready``
+     - clock to output, min
+     - 377.8
+     - 381.9
+     - 275.4
+     - 276.0
+     - 216.3
+     - 215.4
+   * - ``pilot_subcarrier``
+     - setup
+     - 99.5
+     - 91.1
+     - 70.7
+     - 62.7
+     - 57.5
+     - 51.3
+   * - ``pilot_subcarrier``
+     - hold
+     - 148.5
+     - 154.8
+     - 108.8
+     - 112.6
+     - 87.4
+     - 89.8
+   * - ``pilot_symbol``
+     - setup
+     - 107.2 *
+     - 80.0
+     - 74.3 *
+     - 54.6
+     - 63.4 *
+     - 43.5
+   * - ``pilot_symbol``
+     - hold
+     - 172.9
+     - 186.5
+     - 131.4
+     - 138.8
+     - 105.7
+     - 112.1
+   * - ``pilot_valid``
+     - setup
+     - 51.0
+     - 46.8
+     - 32.2
+     - 29.3
+     - 22.1
+     - 20.1
+   * - ``pilot_valid``
+     - hold
+     - 150.2
+     - 159.7
+     - 113.5
+     - 119.2
+     - 90.7
+     - 94.7
+
+No path behind these ports starts or ends at an SRAM (the port paths of the hand-off check
+hold no SRAM pin), so none of the figures rests on the SRAMs' typical-only timing views, and
+none is marked as an estimate.
+
+The differences over the tolerance have two causes, which both belong to the sign-off's
+setting and not to the block:
+
+- The sign-off drives every port, clocks included, from a BUFx4. On ``core_clk`` that puts
+  16.8 to 19.1 ps at SS in front of the whole tree, which shortens the setup and lengthens
+  the hold of every input and lengthens every clock to output. The models leave the driver
+  out on purpose, because the top level times its own driver on its own net. This explains
+  most of the inputs' gap (about the driver's 17 to 19 ps at SS, and half that at FF) and
+  about half of each output's gap.
+- The sign-off derates cells and nets by 5% late and early. The models carry no derate. This
+  is the rest of the late clock to output (about 5% of a 400 to 500 ps path), and shows
+  alone on ``cfg_ack`` and ``cfg_rdata``, whose clock port has only 3 to 4 ps of driver.
+
+With its own driver on the clock pin and the same derates on the model's arcs, the top level
+sees what the sign-off saw. Part of the remaining few picoseconds is extraction: the views'
+parasitics come from the layout tool's extractor, the sign-off's from OpenROAD's, and the port
+slacks of the two differ by up to 13.0 ps at SS (next section).
+
+Stand-alone constraints
+=======================
+
+The project's constraints take their port budgets from the sign-off command's SDC helper,
+which the integrator does not have. Its ``at_mean_arrival`` returns ``-clock CLOCK
+-reference_pin PIN``, where PIN is the clock pin of the register whose arrival is nearest the
+mean arrival over the clock's registers. The timer then starts an input's delay from that
+pin's arrival (the late one for ``-max``, the early one for ``-min``) and ends an output's
+delay there too.
+
+``make handoff`` finds the reference pin of each clock for each mode and corner in a session
+of its own on the hand-off parasitics, and writes ``chest_MODE_CORNER.sdc`` from the project's
+constraints with the reference resolved into plain delays. Each delay is the outside budget
+plus (input) or minus (output) the pin's arrival, with both figures in a comment, for example
+at SS:
+
+.. code-block:: tcl
+
+   set_input_delay -clock core_clk -max 553.5 $core_inputs ;# 280 + 273.5
+   set_output_delay -clock core_clk -max 81.5 $core_outputs ;# 355 - 273.5
+
+The files also hold the clocks (propagated), the uncertainty, the driving cells and loads,
+the derates, the case analysis of each mode and the crossing bounds with their reasons, and
+source nothing. A reset bound with ``-ignore_clock_latency`` counted an output's whole outside
+budget at sign-off, so its bound to each output is cut by the reference arrival.
+
+The check (``sdc_check.txt``) reads the hand-off netlist, the hand-off SPEF and one of these
+files in a fresh OpenSTA session started in an empty folder, one mode and corner a session,
+and compares every port path with the sign-off's own report at that corner. On this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - port paths
+     - largest difference
+     - worst setup, hand-off against sign-off
+   * - func
+     - SS
+     - 803
+     - 13.03 ps
+     - 41.6 ps against 39.1 ps
+   * - func
+     - TT
+     - 798
+     - 8.63 ps
+     - 143.2 ps against 143.0 ps
+   * - func
+     - FF
+     - 787
+     - 5.83 ps
+     - 192.8 ps against 194.0 ps
+   * - shift
+     - SS
+     - 3,004
+     - 13.03 ps
+     - 3,401.2 ps against 3,401.5 ps
+   * - shift
+     - TT
+     - 2,999
+     - 8.63 ps
+     - 3,467.8 ps against 3,468.6 ps
+   * - shift
+     - FF
+     - 2,988
+     - 5.83 ps
+     - 3,504.7 ps against 3,505.7 ps
+
+All are within the tolerance of 14.18 ps. The largest difference sits on the long net from
+``scan_in[13]`` to its first flop, which the hand-off extraction reads faster than the
+sign-off's. The differences come from the parasitics. In a trial
+outside make (func, SS), the same constraints written from reference pins found on the
+sign-off's SPEF and timed on that SPEF gave the sign-off's port slacks to 0.02 ps. The margin at SS is small, so a new layout
+can fail the check on extraction alone; the check then says which ports.
+
+In shift mode the kit's clock gates stop the clock once case analysis holds their test
+enable high, and OpenSTA leaves every register behind them unclocked. The check therefore
+reads run-time copies of the kit's sequential Liberty files in which the gates' clock arcs
+have no enable condition (``scripts/handoff_gate_view.py``). A top level that times shift
+mode needs the same copies.
+
+Resets and the register port
+============================
+
+Both resets are active low, asserted asynchronously and released by synchronizers inside the
+block. Each must be held for at least 40 ns (specification, section "Resets", "Minimum
+length"). ``pilot_ready``, ``est_valid`` and ``cfg_ack`` fall as soon as the reset behind them
+asserts, and after a core reset software writes the Wiener table again before the first RS
+symbol. The interface document, section "Resets against transfers", gives the outcome of
+each reset against a transfer in flight.
+
+The register port is a four-phase handshake on ``cfg_clk`` (interface document, section
+"Register port", "Protocol"). ``cfg_ack`` rises at most ten ``cfg_clk`` cycles after
+``cfg_req``.
 
 Power
 =====
 
-VDD and VSS are the M9 straps of the block's mesh, 1.6 um wide at a pitch of 21.6 um. The top
-level joins them from above. The block's own static IR drop was 1.19% of the supply with the
-straps as ideal sources; the top level's grid adds its own drop to this, and the two together
-must stay within the modem's 3% per rail. Power at the workload is about 122 mW per instance
-at the typical corner, of which 107 mW is the specification's SRAM power (estimate).
+The workload run of the sign-off gives 121.8 mW per instance at TT. That figure counts the
+SRAMs twice. The sign-off adds the specification's SRAM power (3 mW for each 256x64 and 5 mW
+for each 256x128 macro, 52 mW for the 14) to the Liberty power of every instance, and the
+kit's SRAM views already charge 55.0 mW of their own: each view's clock pin takes 1.345 pJ on
+each edge, which gives 3.79 mW per macro at 1.41 GHz (the same in all 14, so each clock pin
+toggles every cycle), and each view leaks 0.13 mW. ``make handoff-report`` (``handoff/power.txt``) splits the run:
 
-Clocks and timing
-=================
+.. list-table::
+   :header-rows: 1
 
-- ``core_clk`` (0.709 ns) and ``cfg_clk`` (10 ns) are asynchronous. Every crossing inside the
-  block is synchronized, so the top level times the two apart.
-- The insertion delay of ``core_clk`` from the pin to the registers is about 265 ps at
-  sign-off (own check at SS: 296.7 ps to the latest sink). The demodulator and equalizer
-  balance their trees to it; the limit is 380 ps.
-- Port budgets: pilot inputs are sampled with 280 ps of outside delay, estimates leave with
-  355 ps of outside delay, both against the mean clock arrival at the block's registers. The
-  register port has 4.5 ns each way on ``cfg_clk``.
-- Every ``pilot_`` and ``est_`` output comes from a register; ``pilot_ready`` and
-  ``est_valid`` are additionally gated by the core reset.
+   * - part
+     - mW
+   * - SRAMs, specification's figure
+     - 52.0
+   * - SRAM views: clock pins, leakage, pins
+     - 53.1, 1.8, 0.04
+   * - registers and latches
+     - 6.18
+   * - clock tree buffers and clock gates
+     - 3.77, 0.43
+   * - other cells
+     - 4.42
+   * - total (sign-off)
+     - 121.8
 
-Resets
-======
+Leakage of the standard cells is 0.16 mW at TT (about seven times that at SS). For the top
+level's budget we take 52.0 + 14.8 = 66.8 mW per instance, 134 mW for both, as an estimate
+that rests on the specification's SRAM figures. The sign-off's 121.8 mW stays the bound for
+the block's own grid.
 
-Both resets are active low, asserted asynchronously and released by synchronizers inside the
-block. Each must be held for at least 40 ns (four ``cfg_clk`` cycles). ``pilot_ready``,
-``est_valid`` and ``cfg_ack`` fall as soon as the reset behind them asserts. After a core
-reset the Wiener table must be written again before the first RS symbol (the specification,
-section Resets).
+Power grid
+==========
+
+VDD and VSS are the M9 straps of the block's mesh, 1.6 um wide at a pitch of 21.6 um, over
+M8 straps of the same size. The top level joins them from above. The block's own static IR
+drop at the sign-off's 121.8 mW, with the straps as ideal sources, was 8.3 mV (1.19% of the
+0.7 V supply of the sign-off's analysis at TT). The specification allows 18.9 mV per rail
+(3% at 0.63 V), so the top level's grid and bumps may take 10.6 mV down to the block's straps.
+Since the power figure counts the SRAMs twice, the block's share is on the safe side.
+
+CHAINS = 1
+==========
+
+With ``CHAINS`` = 1, ``pilot_data`` and ``est_data`` are 32 bits wide, so the west and east
+edges have 32 pins fewer each and the rows keep their centres. One chain's transforms,
+history and their memories go, leaving 5 macros of 256x64 and 3 of 256x128 (30 mW of SRAM by
+the specification). No layout with ``CHAINS`` = 1 was built, so none of the figures here
+holds for it: its views, clock figures and power come from its own ``make handoff`` and
+``make handoff-report``.
 
 Scan
 ====
@@ -96,8 +600,10 @@ asynchronous clears and are not on the chains.
 Checks at the top level
 =======================
 
-- Flat timing with the block's netlist and SPEF gives the block's internal paths, which the
-  Liberty views leave out.
-- Hold inside the block had +5.6 ps at the fast corner at sign-off, which is little; flat
-  hold at the top level, with the block's SPEF, shows whether the top's own clock tree
-  keeps it.
+- Flat timing with the block's netlist, SPEF and stand-alone constraints gives the block's
+  internal paths, which the Liberty views leave out.
+- Hold inside the block has +11.7 ps at FF at sign-off. The flow aims every hold repair at
+  10 ps plus the measured gap between its own timing and the sign-off's (run record "Hold
+  target from the flow-to-sign-off gap"), because flat timing at a top level was seen to
+  read 4 to 6 ps less than the block alone. Flat hold at the top level, with the block's
+  SPEF, shows whether the top's own clock tree keeps it.

@@ -98,3 +98,63 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 12,923
      - Sign-off from a clean checkout
+   * - 009
+     - 00d0f0f
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants, second draw
+   * - 010
+     - f718ef9
+     - worst paths on the final layout
+     - +39.8
+     -
+     - +11.7
+     -
+     -
+     -
+     - Worst paths and cells by unit on the signed-off layout
+   * - 011
+     - 8b85028
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - Frozen outline
+   * - 012
+     - f718ef9
+     - detailed route, ECO, sign-off layout groups
+     - +39.8
+     - 0
+     - +11.7
+     - 1
+     - 0
+     - 12,982
+     - Hold target from the flow-to-sign-off gap
+   * - 013
+     - f718ef9
+     - clock tree trials, detailed route
+     - +39.8
+     - 0
+     - +11.7
+     - 1
+     - 0
+     - 12,982
+     - Clock tree for the floorplan
+   * - 014
+     - f718ef9 (views 0ede301)
+     - whole sign-off, PASS
+     - +39.8
+     - 0
+     - +11.7
+     - 1
+     - 0
+     - 12,982
+     - Whole sign-off of the closure

@@ -510,6 +510,16 @@ def run_regs():
     scenario.write(cm.REG_STATUS, 0x3F)
     scenario.read(cm.REG_STATUS, expected=0)
     scenario.read(cm.REG_STATE)
+    # profile taps above 2^26 in lanes 2 and 3: paths on taps 10 and 15, loaded without averaging
+    # after the restart of a non-successor, and both words read back tap by tap
+    strong = Channel(scenario.rng, [10 / 30.72, 15 / 30.72], [0, -1.5], 0.0, rms=22000.0, snr_db=40.0,
+                     gains=[[1, 1j], [1j, -1]])
+    scenario.symbol(cm.make_tag(12, 2), strong)
+    scenario.drain()
+    for tap in range(8, 16):
+        scenario.write(cm.REG_PROF_ADDR, tap)
+        scenario.read(cm.REG_PROF_DATA)
+    scenario.read(cm.REG_STATUS, mask=0x3F, expected=cm.STATUS_RESTART_SUCCESSOR)
     return scenario
 
 

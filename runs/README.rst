@@ -158,3 +158,23 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 12,982
      - Whole sign-off of the closure
+   * - 015
+     - a575674
+     - mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants, third draw
+   * - 016
+     - a575674
+     - ``make signoff`` and ``--release`` from a clean checkout, PASS
+     - +39.8
+     - 0
+     - +11.7
+     - 1
+     - 0
+     - 12,982
+     - Release 1.0

@@ -1,0 +1,83 @@
+=========================
+Muskoka-CHEST release 1.0
+=========================
+
+Release 1.0 of ``chest`` is the block as signed off at commit a575674: one flat ASAP7
+block of 250.56 x 168.48 um, ``CHAINS`` = 2, ``core_clk`` at 0.709 ns and ``cfg_clk`` at
+10 ns, with 14 SRAMs. The release run (run record "Release 1.0") rebuilt it from a clean
+checkout with the locked limits beside it.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final layout. The abstract and the three timing
+models are also committed in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - where
+     - check
+   * - GDS
+     - ``build/chest/handoff/chest.gds`` (built)
+     - the sign-off's DRC and LVS on the same GDS
+   * - abstract LEF
+     - ``views/chest.lef`` (committed), built copy beside the GDS
+     - sign-off's ``rebuilt`` check: equal to a rebuild; the hand-off check holds its pins to
+       the pin order table
+   * - Liberty, SS, TT and FF
+     - ``views/chest_ss.lib``, ``chest_tt.lib``, ``chest_ff.lib`` (committed)
+     - sign-off's ``rebuilt`` check: within 1% or 0.5 ps of a rebuild; port timing against
+       sign-off's in the integration notes, section "Timing models"
+   * - netlist
+     - ``build/chest/handoff/chest.v`` (built)
+     - the routed netlist's equivalence proof (``make equiv``) and the sign-off's ``rtl`` check
+   * - SPEF, SS, TT and FF
+     - ``build/chest/handoff/chest_*.spef`` (built)
+     - port slacks of the stand-alone constraints against sign-off's
+   * - constraints, per mode and corner
+     - ``build/chest/handoff/chest_MODE_CORNER.sdc`` (built)
+     - loaded alone in a fresh timing session; every port slack within 2% of the period of
+       sign-off's (largest difference 13.0 ps at SS)
+
+Each committed view begins with a comment naming the make target that wrote it, and holds
+no date or path, so a rebuild of the same layout gives the same bytes.
+
+Pin order
+=========
+
+The pin order is frozen since RTL freeze. Its source is the interface document, section
+"Pin order", whose table the hand-off check compares with the abstract's pins by name,
+order, pitch, layer and place on every build. The flow settings hold the outline, the macro
+corners and the first pin of each edge as fixed figures (specification, section
+"Floorplan").
+
+Known limits
+============
+
+- Power and IR drop rest on the SRAMs' typical-only views and the specification's macro
+  power; they are estimates, and the sign-off's power figure counts the SRAMs twice
+  (integration notes, section "Power").
+- Paths into and out of the SRAMs are timed from typical views derated by 10%.
+- Three mutants survive the sign-off's mutant draw, each explained in the run records.
+- Shift mode is not proved equivalent; the scan shift simulation checks the chains' order and
+  polarity only.
+- No layout with ``CHAINS`` = 1 was built.
+
+Rebuilding the release
+======================
+
+From a clean checkout of commit a575674, with the tools of ``tools/README.rst``
+installed and the machine's ``signoff`` command on the path:
+
+.. code-block:: sh
+
+   git checkout a575674
+   make signoff
+   signoff run signoff/chest.toml --release --out build/signoff/release
+
+``make signoff`` synthesizes, lays out the block, builds the committed views' copies, runs
+the whole sign-off and the own checks, and builds and checks every hand-off view. The flow
+is deterministic at a fixed thread count (8 by default); the release run reproduced the
+figures of run record "Whole sign-off of the closure".

@@ -810,8 +810,31 @@ The tree is then built with a skew target of 30 ps at the builder's own
 corner, which leaves room for routing and the ECO within the 60 ps limit at
 SS. ``cfg_clk`` drives about a hundred registers near the south edge and is
 held to the same limits. The own clock check measures insertion and skew
-over all sinks at each corner on the routed layout; the figures are in the
-run record "Clock tree for the floorplan".
+over all sinks at each corner on the routed layout. On the released layout
+(run record "Clock tree for the floorplan") it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion
+     - skew, all sinks
+     - skew, registers
+   * - SS
+     - 283.7 ps
+     - 25.9 ps
+     - 24.9 ps
+   * - TT
+     - 207.7 ps
+     - 19.6 ps
+     - 19.6 ps
+   * - FF
+     - 164.6 ps
+     - 17.9 ps
+     - 17.9 ps
+
+The earliest SRAM clock pin arrives 1.0 ps before the earliest register at
+SS, against 18.9 ps before the tree was built this way.
 
 
 Scan and clock gating

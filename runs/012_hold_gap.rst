@@ -90,8 +90,16 @@ Result
      - +31.3 ps
      - +39.8 ps
 
-The worst FF hold endpoints of f718ef9 are scan shifts between neighbouring flops and an
-interpolator register input, all at +11.7 to +12.2 ps (``build/chest/checks/hold_gap/gap.txt``);
-record 010 lists the ten worst by class. The ECO's cell list is
+The worst FF hold endpoints of f718ef9 are scan shifts between neighbouring flops, at
++11.7 to +12.0 ps in sign-off (``build/chest/checks/hold_gap/gap.txt``, first lines)::
+
+   endpoint                                                  signoff   flow
+   u_out.gen_chain[0].u_interp.assembly[35]$_DFFE_PP_/SI        11.7   12.6
+   u_xf.gen_chain[1].even_sample_q[13]$_DFF_P_/SI               11.8   12.8
+   gen_chain[1].u_hist_ram_1.rdata[23]$_DFFE_PP_/SI             11.9   12.8
+   u_out.gen_chain[0].u_interp.history_buffer[49]$_DFFE_PP_/SI  12.0   12.6
+
+The ``cfg_addr`` and ``cfg_wdata`` inputs, worst before at +5.3 to +5.6 ps, now have
++13.2 ps or more; record 010 lists the ten worst by class. The ECO's cell list is
 ``build/chest/reports/7_eco/eco_cells.txt``. The clock tree of record 013 changed in the same
 build, so the setup gain is not the hold change's alone.

@@ -335,7 +335,7 @@ be read.
    * - 0x0014
      - DENOISE
      - RW, staged
-     - 2:0 ALPHA, 6:4 S, 11:8 XSHIFT, 23:16 THRESH
+     - 2:0 ALPHA, 6:4 S, 11:8 XSHIFT, 23:16 THRESH, 24 KEEP_ALL
      - 0x0030_0B52
    * - 0x0018
      - DOPPLER
@@ -352,6 +352,11 @@ be read.
      - WO
      - 0 COMMIT (writing 1 copies the staged set to the active set)
      - reads 0
+   * - 0x0024
+     - TAPS_KEPT
+     - RO
+     - 10:0 COUNT, 16 VALID
+     - 0
    * - 0x0040 + 4i
      - TH_LAG1_i (i = 0 to 7)
      - RW, staged
@@ -418,6 +423,34 @@ Field notes:
   DENOISE.S (4 to 7) is stored as S - 4 in bits 5:4. Bit 6 reads 1 and
   ignores writes, so a write of 3 in bits 6:4 reads back as 7. Reset
   values are ALPHA 2, S 5, XSHIFT 11 and THRESH 48.
+- DENOISE.KEEP_ALL turns the tap mask off. A symbol whose context has
+  KEEP_ALL = 1 keeps all 1,024 taps in its mask step. Profile averaging,
+  the noise floor, PROF_DATA, the Doppler pass, the output pass and the
+  throughput are the same for both values. Like the other DENOISE fields,
+  KEEP_ALL reaches a symbol only through COMMIT and the symbol's context,
+  which is taken at its first pilot. A COMMIT during a denoise pass
+  therefore never changes that pass (the copy waits until the symbol has
+  left its Doppler pass), and the first symbol whose first pilot comes
+  after the copy uses the new value.
+- TAPS_KEPT.COUNT is the number of taps, 0 to 1,024, that the latest
+  completed mask step kept, and VALID is set when a mask step completes.
+  Both change in the cycle in which a denoise pass ends, which is before
+  the forward transform of that symbol and so before its first estimate.
+  The next symbol's pass ends no earlier than 3,600 ``core_clk`` cycles
+  after the last estimate of the symbol before it has been taken, because
+  its inverse transform (ten stages of at least 256 cycles) and its
+  denoise pass (1,024 taps) start only once that output pass has ended. A read after a
+  symbol's last estimate and within that time returns the symbol's own
+  count. Only a core reset clears TAPS_KEPT. A restart keeps it, so the
+  count of the previous symbol stays readable until the next mask step
+  completes, and an abandoned symbol, which runs no denoise pass, leaves
+  it unchanged. A count of 0 with VALID set means that every tap was
+  zeroed. Both chains apply the same mask, so there is one count. A read
+  returns COUNT and VALID as they stood in one ``core_clk`` cycle.
+- Release 1.0 lacks both fields. Its DENOISE bit 24 reads 0 and ignores
+  writes, and 0x0024 reads 0. Release 1.1, built as an ECO on release
+  1.0's layout, adds them and changes nothing else at the ports or in the
+  registers.
 - GAP_LIMIT is the largest number of core cycles between the first pilots
   of two symbols without a restart (reset 2^21).
 - TH_LAGL_i hold the unsigned Q1.15 Doppler thresholds TH_L of lag L.

@@ -362,6 +362,18 @@ other tap as zero. Taps 2j and 2j + 1 go to positions brev(2j) and
 brev(2j) + 512 and are written together, so each word of pair B is
 written once. Both chains apply the same mask.
 
+From release 1.1, DENOISE.KEEP_ALL in the symbol's context keeps every
+tap, whatever the compare gives. The override acts on the keep decision
+itself, so it is registered with it (the register ``keep`` of the noise
+floor) and the write data of pair B stay one register away from the
+settings. The noise floor and the profile are formed as before.
+
+The mask step counts the taps that it keeps, 0 to 1,024, and copies the
+count to TAPS_KEPT as the pass ends (``done``), with VALID set. The count
+starts from zero at each pass start. A core reset clears TAPS_KEPT, and
+nothing else does. The interface document (section Registers) gives when a
+read sees which symbol's count.
+
 
 Doppler estimator
 =================

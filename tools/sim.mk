@@ -13,7 +13,9 @@ SIM_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
 SIM_RUNS ?= workload stall tags restart regs doppler extreme core_reset cfg_reset reset_min reset_xfer
 SIM_ARGS_stall ?= +seed=1
-sim_plusargs = +test=$(1) $(SIM_ARGS_$(1)) +period_ns=$(SIM_PERIOD_NS)
+# SIM_CASES points the bench at another case folder (the ECO's patched copy).
+SIM_CASES ?=
+sim_plusargs = +test=$(1) $(SIM_ARGS_$(1)) $(if $(SIM_CASES),+cases=$(SIM_CASES)) +period_ns=$(SIM_PERIOD_NS)
 
 # Random start state: reset_min once more from random register and memory contents.
 SIM_RANDOM_SEED ?= 7

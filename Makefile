@@ -161,3 +161,41 @@ signoff: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 	$(MAKE) checks
 	$(MAKE) handoff
+
+# RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED LAYOUT
+# The patches in eco/ apply to a copy of the released sources, which stay as they are. The copy is made again
+# when a patch or a released source changes.
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+.PHONY: eco-src eco-test eco-sim
+eco-src: $(ECO_DESIGN)
+
+$(ECO_BUILD)/stamps/src: FORCE
+	$(call inputs_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) scripts/eco_design.py,$(ECO_SRC))
+
+$(ECO_DESIGN): $(ECO_BUILD)/stamps/src
+	@rm -rf $(ECO_SRC).tmp && mkdir -p $(ECO_SRC).tmp
+	@cp -r $(ECO_COPIED) $(ECO_SRC).tmp/
+	@for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC).tmp -p1 -s -f --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@python3 scripts/eco_design.py --design design.json --source $(ECO_SRC) --out $(ECO_SRC).tmp/design.json
+	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).tmp $(ECO_SRC)
+	@echo "$(ECO_SRC): released sources with $(notdir $(ECO_PATCHES))"
+
+# The patched model, and every release run with the ECO's own runs on the patched RTL and bench.
+ECO_NEW_RUNS :=
+ECO_SIM_RUNS = $(SIM_RUNS) $(ECO_NEW_RUNS)
+
+eco-test: $(ECO_DESIGN)
+	python3 -m pytest -q $(ECO_SRC)/model
+	$(MAKE) eco-sim
+
+eco-sim: $(ECO_DESIGN)
+	$(MAKE) sim RTL_FILES="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/tb/chest_tb.sv SIM_DIR=$(ECO_BUILD)/sim \
+	    SIM_CASES=$(ECO_SRC)/tests/cases SIM_RUNS="$(ECO_SIM_RUNS)"

@@ -199,3 +199,28 @@ eco-test: $(ECO_DESIGN)
 eco-sim: $(ECO_DESIGN)
 	$(MAKE) sim RTL_FILES="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/tb/chest_tb.sv SIM_DIR=$(ECO_BUILD)/sim \
 	    SIM_CASES=$(ECO_SRC)/tests/cases SIM_RUNS="$(ECO_SIM_RUNS)"
+
+# ECO CASES
+# The case files of release 1.1 come from the patched case generator and reach the copy as eco/cases.patch.
+# eco-cases writes that patch again, and eco-cases-check fails when the committed one differs from it.
+ECO_CASES := $(ECO_BUILD)/cases
+
+.PHONY: eco-cases eco-cases-check
+eco-cases: $(ECO_CASES)/cases.patch
+	cp $< eco/cases.patch
+
+eco-cases-check: $(ECO_CASES)/cases.patch
+	@if cmp -s $< eco/cases.patch; then echo "eco/cases.patch matches the generator"; \
+	    else echo "eco/cases.patch differs from $<"; exit 1; fi
+
+# The README comes from the committed patch, every hex file from the generator.
+$(ECO_CASES)/cases.patch: FORCE
+	@rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/a $(ECO_CASES)/b
+	@cp -r tests $(ECO_CASES)/a/ && cp -r model tests $(ECO_CASES)/b/
+	@patch -d $(ECO_CASES)/b -p1 -s -f --no-backup-if-mismatch < eco/model.patch
+	@if [ -f eco/cases.patch ]; then patch -d $(ECO_CASES)/b -p1 -s -f --no-backup-if-mismatch < eco/cases.patch; fi
+	@find $(ECO_CASES)/b/tests/cases -name '*.hex' -delete
+	python3 $(ECO_CASES)/b/model/gen_cases.py --out $(ECO_CASES)/b/tests/cases
+	@cd $(ECO_CASES) && { (cd a && find tests -type f); (cd b && find tests -type f); } | LC_ALL=C sort -u | \
+	    while read file; do diff -uN --label a/$$file --label b/$$file a/$$file b/$$file; [ $$? -le 1 ] || exit 2; \
+	    done > cases.patch

@@ -1,0 +1,478 @@
+--- a/model/chest_model.py
++++ b/model/chest_model.py
+@@ -220,7 +220,7 @@
+ 
+ 
+ # DENOISE
+-def denoise(taps_i, taps_q, profile, profile_valid, alpha, s, xshift, thresh):
++def denoise(taps_i, taps_q, profile, profile_valid, alpha, s, xshift, thresh, keep_all=False):
+     power = (taps_i.astype(object) ** 2 + taps_q.astype(object) ** 2).sum(axis=0)
+     power = [min(int(v), (1 << 32) - 1) for v in power]
+     if profile_valid:
+@@ -238,6 +238,9 @@
+             raise ModelError("noise floor above 28 bits")
+         floor.append(level)
+     mask = np.array(keep, dtype=bool)
++    if keep_all:
++        # KEEP_ALL replaces the keep decision only, the profile and the floor are formed as before
++        mask[:] = True
+     kept_i = np.where(mask, taps_i, 0)
+     kept_q = np.where(mask, taps_q, 0)
+     pair_i = np.zeros_like(taps_i)
+@@ -315,6 +318,7 @@
+ REG_DOPPLER = 0x0018
+ REG_GAP_LIMIT = 0x001C
+ REG_COMMIT = 0x0020
++REG_TAPS_KEPT = 0x0024
+ REG_TH_LAG1 = 0x0040
+ REG_TH_LAG2 = 0x0060
+ REG_TH_LAG3 = 0x0080
+@@ -331,6 +335,7 @@
+ STATUS_RESTART_GAP = 1 << 4
+ STATUS_RESTART_BIT = 1 << 5
+ STATUS_BUSY = 1 << 8
++TAPS_KEPT_VALID = 1 << 16
+ 
+ 
+ def default_settings():
+@@ -340,6 +345,7 @@
+         "s": 5,
+         "xshift": 11,
+         "thresh": 48,
++        "keep_all": 0,
+         "default_class": 0,
+         "gap_limit": 0x200000,
+         "th": [[32768 - 2048 * (i + 1) for i in range(15)] for _ in range(3)],
+@@ -354,7 +360,7 @@
+ 
+ def encode_denoise(settings):
+     return (settings["alpha"] | ((settings["s"]) << 4) | (settings["xshift"] << 8)
+-            | (settings["thresh"] << 16))
++            | (settings["thresh"] << 16) | (settings["keep_all"] << 24))
+ 
+ 
+ # EVENTS
+@@ -456,6 +462,8 @@
+         self.wien_addr = 0
+         self.wien_hold = 0
+         self.prof_addr = 0
++        self.taps_kept = 0
++        self.taps_kept_before = 0
+         self.depth = 0
+         self.class_last = 0
+         self.class_valid = False
+@@ -627,8 +635,10 @@
+             raise ModelError("profile valid but unknown")
+         b_i, b_q, new_profile, mask, floor = denoise(
+             taps_i, taps_q, profile, self.profile_valid, context["alpha"], context["s"],
+-            context["xshift"], context["thresh"])
++            context["xshift"], context["thresh"], context["keep_all"])
+         self.profile = new_profile
++        self.taps_kept_before = self.taps_kept
++        self.taps_kept = int(mask.sum()) | TAPS_KEPT_VALID
+         self.profile_valid = True
+         h_i, h_q = transform(b_i, b_q, inverse=False)
+         h_i = h_i[:, :NUM_PILOTS].copy()
+@@ -695,6 +705,7 @@
+         self.log.append({"segment": self.segment, "tag": symbol.tag, "depth": symbol.depth,
+                          "lag": symbol.lag, "class": klass, "causes": symbol.causes,
+                          "restart": symbol.restart, "kept": int(mask.sum()),
++                         "keep_all": context["keep_all"],
+                          "words": [a for a, _ in weights_used], "corr": corr, "power": power})
+         self.hist[slot] = {"i": h_i, "q": h_q, "grid": grid(symbol.tag), "tag": symbol.tag}
+         self.hist_slot = (slot + 1) % 3
+@@ -745,6 +756,7 @@
+             staged["s"] = 4 + ((data >> 4) & 3)
+             staged["xshift"] = (data >> 8) & 15
+             staged["thresh"] = (data >> 16) & 0xFF
++            staged["keep_all"] = (data >> 24) & 1
+         elif addr == REG_DOPPLER:
+             staged["default_class"] = data & 15
+         elif addr == REG_GAP_LIMIT:
+@@ -803,6 +815,13 @@
+             return staged["default_class"], full
+         if addr == REG_GAP_LIMIT:
+             return staged["gap_limit"], full
++        if addr == REG_TAPS_KEPT:
++            # until the next first pilot or drain the latest closed symbol's pass may still run,
++            # and a read returns the count before or after it
++            mask = full
++            if self.pre_doppler:
++                mask &= ~(self.taps_kept ^ self.taps_kept_before)
++            return self.taps_kept, mask
+         if REG_TH_LAG1 <= addr < REG_TH_LAG3 + 32 and addr % 4 == 0:
+             lag = (addr - REG_TH_LAG1) // 32
+             index = ((addr - REG_TH_LAG1) % 32) // 4
+@@ -899,9 +918,9 @@
+         "area %d depth %d lag %d restart %d causes 0x%02x hist_slot %d" % (
+             trace["area"], trace["depth"], trace["lag"], trace["restart"], trace["causes"],
+             trace["hist_slot"]),
+-        "alpha %d s %d xshift %d thresh %d default_class %d" % (
++        "alpha %d s %d xshift %d thresh %d keep_all %d default_class %d" % (
+             context["alpha"], context["s"], context["xshift"], context["thresh"],
+-            context["default_class"]),
++            context["keep_all"], context["default_class"]),
+         "kept_taps %d" % int(trace["mask"].sum()),
+     ]
+     if trace["lag"]:
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -96,6 +96,7 @@
+         self.last_slot = None
+         self.segment = 0
+         self.samples = {}
++        self.distinct_counts = False
+ 
+     def add(self, event):
+         self.events.append(event)
+@@ -103,8 +104,11 @@
+     def write(self, addr, data):
+         self.add((cm.EV_WRITE, addr, data & FULL))
+ 
+-    def read(self, addr, mask=None, expected=None):
+-        self.add((cm.EV_READ, addr, mask, expected))
++    def read(self, addr, mask=None, expected=None, exact=False):
++        if exact:
++            self.add((cm.EV_READ, addr, mask, expected, True))
++        else:
++            self.add((cm.EV_READ, addr, mask, expected))
+ 
+     def idle(self, cycles):
+         self.add((cm.EV_IDLE, cycles))
+@@ -124,12 +128,12 @@
+         self.segment += 1
+ 
+     def settings(self, area=0, alpha=2, s=5, xshift=11, thresh=48, default_class=0,
+-                 gap_limit=0x200000, th=None, commit=True, full=False):
++                 gap_limit=0x200000, th=None, commit=True, full=False, keep_all=0):
+         defaults = cm.default_settings()
+-        denoise = alpha | (s - 4) << 4 | xshift << 8 | thresh << 16
++        denoise = alpha | (s - 4) << 4 | xshift << 8 | thresh << 16 | keep_all << 24
+         if full or area != defaults["area"]:
+             self.write(cm.REG_AREA_ID, area)
+-        if full or (alpha, s, xshift, thresh) != (2, 5, 11, 48):
++        if full or (alpha, s, xshift, thresh, keep_all) != (2, 5, 11, 48, 0):
+             self.write(cm.REG_DENOISE, denoise)
+         if full or default_class != 0:
+             self.write(cm.REG_DOPPLER, default_class)
+@@ -259,12 +263,21 @@
+             discovery = cm.run_events(self.expand({}, ladders), chains=CHAINS, discover=True)
+         events = self.expand(discovery.used_words, ladders)
+         model = cm.run_events(events, chains=CHAINS)
++        if self.distinct_counts:
++            # the bench tells one symbol's TAPS_KEPT from the next only by its value
++            for before, after in zip(model.log, model.log[1:]):
++                if before["kept"] == after["kept"]:
++                    raise cm.ModelError("symbols 0x%02x and 0x%02x both keep %d taps"
++                                        % (before["tag"], after["tag"], after["kept"]))
+         reads = iter(model.reads)
+         final = []
+-        for event in events:
++        for index, event in enumerate(events):
+             if event[0] == cm.EV_READ:
+                 addr, value, mask = next(reads)
+                 given = FULL if event[2] is None else event[2]
++                if len(event) > 4 and event[4] and mask & given != given:
++                    raise cm.ModelError("read of 0x%04x at event %d is not exact (mask 0x%08x)"
++                                        % (addr, index, mask & given))
+                 final.append((cm.EV_READ, addr, mask & given, value & mask & given))
+             else:
+                 final.append(event)
+@@ -714,8 +727,180 @@
+     return scenario
+ 
+ 
++# RELEASE 1.1 RUNS
++def denoise_word(alpha=2, s=5, xshift=11, thresh=48, keep_all=0):
++    return cm.encode_denoise({"alpha": alpha, "s": s, "xshift": xshift, "thresh": thresh, "keep_all": keep_all})
++
++
++def white_samples(rng, scale=12000.0):
++    x_i = np.round(rng.normal(scale=scale, size=(CHAINS, cm.NUM_PILOTS))).astype(np.int64)
++    x_q = np.round(rng.normal(scale=scale, size=(CHAINS, cm.NUM_PILOTS))).astype(np.int64)
++    return np.clip(x_i, -32768, 32767), np.clip(x_q, -32768, 32767)
++
++
++def read_profile(scenario, taps):
++    for tap in taps:
++        scenario.write(cm.REG_PROF_ADDR, tap)
++        scenario.read(cm.REG_PROF_DATA)
++
++
++def run_keep_all():
++    scenario = Scenario("keep_all", 112)
++    th1 = [32768 - 400 * (i + 1) for i in range(15)]
++    th2 = [32768 - 800 * (i + 1) for i in range(15)]
++    scenario.settings(area=41, keep_all=1, th=[th1, th2, None])
++    scenario.read(cm.REG_DENOISE, expected=denoise_word(keep_all=1))
++    scenario.program_weights()
++    channel = typical_channel(scenario.rng, doppler_hz=150.0)
++    for tag in subframe_tags(4) + subframe_tags(6):
++        scenario.symbol(tag, channel)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, expected=cm.TAPS_KEPT_VALID | cm.POINTS, exact=True)
++    read_profile(scenario, [0, 1, 6, 37, 300, 1023])
++    scenario.read(cm.REG_STATE)
++    scenario.read(cm.REG_STATUS, expected=0)
++    return scenario
++
++
++def run_keep_switch():
++    scenario = Scenario("keep_switch", 113)
++    scenario.settings(area=52)
++    scenario.program_weights()
++    channel = typical_channel(scenario.rng, doppler_hz=120.0)
++    tags = subframe_tags(8) + subframe_tags(10)
++    masked = denoise_word()
++    keep = denoise_word(keep_all=1)
++    scenario.symbol(tags[0], channel)
++    # COMMIT in the ingress of a symbol: the copy waits, the next symbol keeps every tap
++    scenario.symbol(tags[1], channel, count=300)
++    scenario.write(cm.REG_DENOISE, keep)
++    scenario.write(cm.REG_COMMIT, 1)
++    scenario.read(cm.REG_DENOISE, expected=keep)
++    scenario.resume(tags[1], 300)
++    scenario.symbol(tags[2], channel, count=300)
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.resume(tags[2], 300)
++    # COMMITs toggling KEEP_ALL through the transforms and denoise pass of tags[2]; the last
++    # one clears it for tags[3]
++    for step in range(24):
++        scenario.write(cm.REG_DENOISE, masked if step % 2 else keep)
++        scenario.write(cm.REG_COMMIT, 1)
++    scenario.symbol(tags[3], channel, count=300)
++    scenario.read(cm.REG_TAPS_KEPT, expected=cm.TAPS_KEPT_VALID | cm.POINTS, exact=True)
++    scenario.resume(tags[3], 300)
++    # COMMIT in the output pass of tags[3], which copies at once
++    scenario.idle(10000)
++    scenario.write(cm.REG_DENOISE, keep)
++    scenario.write(cm.REG_COMMIT, 1)
++    scenario.symbol(tags[4], channel, count=300)
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.write(cm.REG_DENOISE, masked)
++    scenario.write(cm.REG_COMMIT, 1)
++    scenario.resume(tags[4], 300)
++    scenario.symbol(tags[5], channel, count=300)
++    scenario.read(cm.REG_TAPS_KEPT, expected=cm.TAPS_KEPT_VALID | cm.POINTS, exact=True)
++    scenario.resume(tags[5], 300)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    read_profile(scenario, [0, 2, 9, 511, 1022])
++    scenario.read(cm.REG_STATE)
++    scenario.read(cm.REG_STATUS, expected=0)
++    return scenario
++
++
++def run_taps_kept():
++    # The bench reads TAPS_KEPT in the background in this run, so the counts of consecutive
++    # symbols differ. Settings for the next symbol are committed in the passes of the current one.
++    scenario = Scenario("taps_kept", 114)
++    scenario.distinct_counts = True
++    scenario.settings(area=88)
++    scenario.program_weights()
++    channel = typical_channel(scenario.rng, doppler_hz=100.0)
++    zeros = np.zeros((CHAINS, cm.NUM_PILOTS), dtype=np.int64)
++    plan = [
++        (denoise_word(), None),
++        (denoise_word(thresh=24), None),
++        (denoise_word(alpha=0, keep_all=1), (zeros, zeros)),
++        (denoise_word(alpha=0), (zeros, zeros)),
++        (denoise_word(), None),
++        (denoise_word(xshift=0, thresh=0), white_samples(scenario.rng)),
++        (denoise_word(s=4, thresh=255), None),
++    ]
++    tags = subframe_tags(12) + subframe_tags(14) + subframe_tags(16, 1)
++    for index, (tag, (_, samples)) in enumerate(zip(tags, plan)):
++        scenario.symbol(tag, channel, count=300, samples=samples)
++        scenario.read(cm.REG_TAPS_KEPT, exact=True)
++        scenario.resume(tag, 300)
++        if index + 1 < len(plan):
++            scenario.write(cm.REG_DENOISE, plan[index + 1][0])
++            scenario.write(cm.REG_COMMIT, 1)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.read(cm.REG_STATE)
++    return scenario
++
++
++def run_taps_reset():
++    scenario = Scenario("taps_reset", 115)
++    channel = typical_channel(scenario.rng, doppler_hz=80.0)
++
++    def program():
++        scenario.settings(area=66)
++        scenario.program_weights()
++    program()
++    scenario.symbol(cm.make_tag(0, 2), channel)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    # core reset in the denoise pass, by the cycle budget
++    scenario.symbol(cm.make_tag(1, 0), channel)
++    scenario.idle(3200)
++    scenario.core_reset()
++    scenario.read(cm.REG_TAPS_KEPT, expected=0, exact=True)
++    scenario.idle(6000)
++    scenario.read(cm.REG_TAPS_KEPT, expected=0, exact=True)
++    program()
++    scenario.symbol(cm.make_tag(4, 2), channel, count=300)
++    scenario.read(cm.REG_TAPS_KEPT, expected=0, exact=True)
++    scenario.resume(cm.make_tag(4, 2), 300)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    # core reset in the output pass, after the count has changed
++    scenario.symbol(cm.make_tag(5, 0), channel)
++    scenario.idle(9000)
++    scenario.core_reset()
++    scenario.read(cm.REG_TAPS_KEPT, expected=0, exact=True)
++    program()
++    scenario.symbol(cm.make_tag(8, 2), channel)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    # restart from CTRL.RESTART at the next first pilot
++    scenario.write(cm.REG_CTRL, 1)
++    scenario.symbol(cm.make_tag(9, 0), channel, count=1)
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.read(cm.REG_STATUS, mask=0x3F, expected=cm.STATUS_RESTART_BIT)
++    scenario.read(cm.REG_STATE, mask=0x3, expected=0)
++    scenario.resume(cm.make_tag(9, 0), 1)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.write(cm.REG_STATUS, 0x3F)
++    # abandoned symbol, then a restart for its tag error
++    scenario.symbol(cm.make_tag(9, 4), channel, count=300)
++    scenario.garbage(cm.make_tag(9, 5), 2 * 300)
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.read(cm.REG_STATUS, mask=0x3F, expected=cm.STATUS_TAG_ERROR)
++    scenario.symbol(cm.make_tag(10, 2), channel, count=1)
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.read(cm.REG_STATUS, mask=0x3F, expected=cm.STATUS_TAG_ERROR | cm.STATUS_RESTART_ERROR)
++    scenario.resume(cm.make_tag(10, 2), 1)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.read(cm.REG_STATE)
++    return scenario
++
++
+ RUNS = [run_workload, run_stall, run_tags, run_restart, run_regs, run_doppler, run_extreme,
+-        run_core_reset, run_cfg_reset, run_reset_min, run_reset_xfer]
++        run_core_reset, run_cfg_reset, run_reset_min, run_reset_xfer, run_keep_all, run_keep_switch,
++        run_taps_kept, run_taps_reset]
+ 
+ 
+ def main(argv=None):
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -233,6 +233,113 @@
+     assert np.percentile(np.abs(ratio - gain), 95) < 0.05
+ 
+ 
++# KEEP_ALL AND TAPS_KEPT
++FULL = 0xFFFFFFFF
++
++
++def send_symbol(model, tag, samples=None, count=cm.NUM_PILOTS, start=0):
++    for m in range(start, count):
++        data = 0
++        if samples is not None:
++            data = cm.pack_sample(samples[0][0, m], samples[1][0, m])
++            data |= cm.pack_sample(samples[0][1, m], samples[1][1, m]) << 32
++        model.pilot(tag, 2 * m + cm.grid(tag), data, int(m == cm.NUM_PILOTS - 1))
++
++
++def noise_samples(seed):
++    rng = np.random.default_rng(seed)
++    return random_samples(rng, 3000, cm.NUM_PILOTS), random_samples(rng, 3000, cm.NUM_PILOTS)
++
++
++def test_keep_all_register():
++    model = cm.ChestModel()
++    assert model.read(cm.REG_DENOISE) == (0x00300B52, FULL)
++    model.write(cm.REG_DENOISE, 0xFFFF0F30)
++    assert model.read(cm.REG_DENOISE)[0] == 0x01FF0F70
++    assert model.staged["keep_all"] == 1 and model.active["keep_all"] == 0
++    model.write(cm.REG_COMMIT, 1)
++    assert model.active["keep_all"] == 1
++    model.write(cm.REG_DENOISE, 0xFEFF0F30)
++    assert model.read(cm.REG_DENOISE)[0] == 0x00FF0F70
++    model.write(cm.REG_DENOISE, 0x01000000)
++    model.step((cm.EV_CORE_RESET, 40))
++    assert model.read(cm.REG_DENOISE)[0] == 0x00300B52 and model.active["keep_all"] == 0
++
++
++def test_keep_all_keeps_every_tap():
++    rng = np.random.default_rng(11)
++    taps_i, taps_q = random_samples(rng, 40), random_samples(rng, 40)
++    taps_i[:, 500:] //= 20
++    taps_q[:, 500:] //= 20
++    old = np.full(cm.POINTS, 3000, dtype=np.int64)
++    masked = cm.denoise(taps_i, taps_q, old, True, 2, 5, 0, 48)
++    kept = cm.denoise(taps_i, taps_q, old, True, 2, 5, 0, 48, keep_all=True)
++    assert 0 < masked[3].sum() < cm.POINTS and kept[3].all()
++    assert (kept[2] == masked[2]).all() and (kept[4] == masked[4]).all()
++    assert (kept[0] == bit_reversed(taps_i)).all() and (kept[1] == bit_reversed(taps_q)).all()
++
++
++def test_keep_all_follows_commit_and_context():
++    model = cm.ChestModel()
++    model.wien = [0x1000] * 256
++    tags = gc.subframe_tags(0)
++    send_symbol(model, tags[0], noise_samples(1))
++    send_symbol(model, tags[1], noise_samples(2), count=300)
++    # committed in the ingress of tags[1], so only tags[2] keeps every tap
++    model.write(cm.REG_DENOISE, 0x01300B52)
++    model.write(cm.REG_COMMIT, 1)
++    assert model.active["keep_all"] == 0
++    send_symbol(model, tags[1], noise_samples(2), start=300)
++    send_symbol(model, tags[2], noise_samples(3))
++    assert [entry["keep_all"] for entry in model.log] == [0, 0, 1]
++    assert model.log[1]["kept"] < cm.POINTS and model.log[2]["kept"] == cm.POINTS
++
++    # the profile does not depend on KEEP_ALL
++    plain = cm.ChestModel()
++    plain.wien = [0x1000] * 256
++    for tag, seed in zip(tags, (1, 2, 3)):
++        send_symbol(plain, tag, noise_samples(seed))
++    assert (plain.profile == model.profile).all()
++    assert plain.log[2]["kept"] < cm.POINTS
++
++
++def test_taps_kept():
++    model = cm.ChestModel()
++    model.wien = [0x1000] * 256
++    assert model.read(cm.REG_TAPS_KEPT) == (0, FULL)
++    send_symbol(model, cm.make_tag(0, 2), noise_samples(4))
++    count = model.log[-1]["kept"]
++    assert 0 < count < cm.POINTS
++    # the pass may still run until the next first pilot, so only bits equal before and after are certain
++    value, mask = model.read(cm.REG_TAPS_KEPT)
++    assert value == cm.TAPS_KEPT_VALID | count and mask == FULL & ~value
++
++    # a restart keeps the count, and a symbol with no power keeps no tap
++    model.write(cm.REG_CTRL, 1)
++    send_symbol(model, cm.make_tag(1, 0), count=1)
++    assert model.status & cm.STATUS_RESTART_BIT
++    assert model.read(cm.REG_TAPS_KEPT) == (cm.TAPS_KEPT_VALID | count, FULL)
++    send_symbol(model, cm.make_tag(1, 0), start=1)
++    model.step((cm.EV_DRAIN,))
++    assert model.read(cm.REG_TAPS_KEPT) == (cm.TAPS_KEPT_VALID, FULL)
++
++    # an abandoned symbol leaves it, KEEP_ALL gives 1,024
++    send_symbol(model, cm.make_tag(1, 4), noise_samples(5), count=200)
++    model.pilot(cm.make_tag(1, 5), 400, 0)
++    assert model.open is None and model.read(cm.REG_TAPS_KEPT) == (cm.TAPS_KEPT_VALID, FULL)
++    model.write(cm.REG_DENOISE, 0x01300B52)
++    model.write(cm.REG_COMMIT, 1)
++    send_symbol(model, cm.make_tag(2, 2), noise_samples(6))
++    model.step((cm.EV_DRAIN,))
++    assert model.read(cm.REG_TAPS_KEPT) == (cm.TAPS_KEPT_VALID | cm.POINTS, FULL)
++
++    # only a core reset clears it
++    model.step((cm.EV_CFG_RESET, 40))
++    assert model.read(cm.REG_TAPS_KEPT)[0] == cm.TAPS_KEPT_VALID | cm.POINTS
++    model.step((cm.EV_CORE_RESET, 40))
++    assert model.read(cm.REG_TAPS_KEPT) == (0, FULL)
++
++
+ # GENERATED CASES
+ def test_cases_are_reproducible(tmp_path):
+     gc.main(["--out", str(tmp_path)])

@@ -189,7 +189,7 @@ $(ECO_DESIGN): $(ECO_BUILD)/stamps/src
 	@echo "$(ECO_SRC): released sources with $(notdir $(ECO_PATCHES))"
 
 # The patched model, and every release run with the ECO's own runs on the patched RTL and bench.
-ECO_NEW_RUNS := keep_all keep_switch taps_kept taps_reset
+ECO_NEW_RUNS := keep_taps
 ECO_SIM_RUNS = $(SIM_RUNS) $(ECO_NEW_RUNS)
 
 eco-test: $(ECO_DESIGN)

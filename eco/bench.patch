@@ -18,7 +18,16 @@
  
    // STATE
    logic [127:0] events [0:EVENTS_MAX-1];
-@@ -112,6 +116,15 @@
+@@ -100,6 +104,8 @@
+   longint last_pilot_cycles [$];
+   longint rs_latency_max = 0;
+   int rs_latency_count = 0;
++  longint segment_latency_max = 0;
++  int segment_latency_count = 0;
+   int rs_sent = 0;                             // symbols flagged complete in this segment
+   int rs_done = 0;
+   bit ready_always_high = 1'b1;
+@@ -112,6 +118,15 @@
  
    real cfg_req_time = 0.0;
    real cfg_ack_time = 0.0;
@@ -34,16 +43,24 @@
  
    // REPORTING
    function automatic void flag_error(string text);
-@@ -131,7 +144,7 @@
+@@ -125,13 +140,15 @@
+   task automatic finish_run(input bit complete);
+     if (run_over) return;
+     run_over = 1'b1;
++    if (segment > 0)
++      show_segment_latency();
+     $display("estimates received %0d of %0d expected, %0d events", estimates_seen, expect_count, event_count);
+     if (rs_latency_count > 0)
+       $display("FIGURE rs_latency_cycles %0d", rs_latency_max);
      $display("FIGURE est_bubble_cycles %0d", bubble_cycles);
      if (!complete)
        flag_error("run did not complete");
 -    else if (test_name == "workload" && rs_latency_count == 0)
-+    else if ((test_name == "workload" || test_name == "keep_all") && rs_latency_count == 0)
++    else if ((test_name == "workload" || test_name == "keep_taps") && rs_latency_count == 0)
        flag_error("no RS symbol latency was measured");
      if (errors == 0)
        $display("BENCH PASS");
-@@ -236,7 +249,14 @@
+@@ -236,7 +253,14 @@
      end
      if (entry[117])
        in_sweep = 1'b0;
@@ -58,7 +75,17 @@
        rs_done++;
        if (last_pilot_cycles.size() == 0) begin
          flag_error($sformatf("estimate %0d ends an output pass with no flagged last pilot before it", expect_index));
-@@ -343,6 +363,7 @@
+@@ -246,6 +270,9 @@
+         rs_latency_count++;
+         if (latency > rs_latency_max)
+           rs_latency_max = latency;
++        segment_latency_count++;
++        if (latency > segment_latency_max)
++          segment_latency_max = latency;
+         if (ready_always_high && latency > longint'(RS_LATENCY_LIMIT))
+           flag_error($sformatf("RS symbol latency %0d cycles exceeds %0d (estimate %0d)", latency, RS_LATENCY_LIMIT, expect_index));
+       end
+@@ -343,6 +370,7 @@
  
    always @(posedge cfg_ack) begin
      cfg_ack_time = $realtime;
@@ -66,7 +93,7 @@
      if (core_reset_seen && core_rst_n !== 1'b1)
        flag_error("cfg_ack rose while core_rst_n is low");
    end
-@@ -396,6 +417,9 @@
+@@ -396,6 +424,9 @@
      int waited;
      real lead;
      lead = cfg_late ? 0.2 : 1.0;
@@ -76,7 +103,7 @@
      if (!at_once) begin
        @(posedge cfg_clk);
        #(lead);
-@@ -404,6 +428,8 @@
+@@ -404,6 +435,8 @@
      cfg_addr = addr;
      cfg_req = 1'b1;
      cfg_req_time = $realtime;
@@ -85,7 +112,7 @@
      if (cfg_late) begin
        cfg_wdata = ~wdata;
        #(4.4 - lead);
-@@ -434,6 +460,7 @@
+@@ -434,6 +467,7 @@
          finish_run(1'b0);
        end
      end while (cfg_ack !== 1'b0);
@@ -93,7 +120,23 @@
    endtask
  
    task automatic cfg_write_reg(input logic [15:0] addr, input logic [31:0] data);
-@@ -475,9 +502,39 @@
+@@ -467,7 +501,15 @@
+     cfg_rst_n = 1'b1;
+   endtask
+ 
++  function automatic void show_segment_latency();
++    if (segment_latency_count > 0)
++      $display("segment %0d: rs_latency_cycles %0d over %0d RS symbols", segment, segment_latency_max, segment_latency_count);
++    segment_latency_max = 0;
++    segment_latency_count = 0;
++  endfunction
++
+   task automatic next_segment();
++    show_segment_latency();
+     segment++;
+     while (expect_index < expect_count && int'(expected[expect_index][127:120]) < segment)
+       expect_index++;
+@@ -475,9 +517,39 @@
      rs_sent = 0;
      rs_done = 0;
      in_sweep = 1'b0;
@@ -133,7 +176,7 @@
    task automatic drain(input int index);
      longint start;
      start = core_cycle;
-@@ -505,10 +562,15 @@
+@@ -505,12 +577,22 @@
          4'd0: done = 1'b1;
          4'd1: send_pilot(word);
          4'd2: cfg_write_reg(word[79:64], word[31:0]);
@@ -142,24 +185,35 @@
          4'd4: repeat (word[31:0]) @(posedge core_clk);
          4'd5: drain(index);
 -        4'd6: pulse_reset(1'b1, 1'b0, longint'(word[31:0]), 1'b1);
-+        4'd6: if (reads_at_once && events[index + 1][127:124] == 4'd3) begin
-+                reset_then_read(index, word, events[index + 1]);
-+                index++;
-+              end else begin
-+                pulse_reset(1'b1, 1'b0, longint'(word[31:0]), 1'b1);
-+              end
-         4'd7: pulse_reset(1'b0, 1'b1, longint'(word[31:0]), 1'b1);
-         4'd8: pulse_reset(1'b1, 1'b1, longint'(word[31:0]), 1'b1);
+-        4'd7: pulse_reset(1'b0, 1'b1, longint'(word[31:0]), 1'b1);
+-        4'd8: pulse_reset(1'b1, 1'b1, longint'(word[31:0]), 1'b1);
++        4'd6, 4'd7, 4'd8: begin
++          stop_taps_monitor();
++          if (word[127:124] == 4'd7) begin
++            pulse_reset(1'b0, 1'b1, longint'(word[31:0]), 1'b1);
++          end else if (word[127:124] == 4'd8) begin
++            pulse_reset(1'b1, 1'b1, longint'(word[31:0]), 1'b1);
++          end else if (reads_at_once && events[index + 1][127:124] == 4'd3) begin
++            reset_then_read(index, word, events[index + 1]);
++            index++;
++          end else begin
++            pulse_reset(1'b1, 1'b0, longint'(word[31:0]), 1'b1);
++          end
++        end
          default: begin
-@@ -536,6 +598,64 @@
+           flag_error($sformatf("event %0d has unknown kind %0d", index, word[127:124]));
+           done = 1'b1;
+@@ -536,6 +618,81 @@
        flag_error($sformatf("%0d flagged symbols ended with no output pass", last_pilot_cycles.size()));
    endtask
  
 +  // TAPS_KEPT MONITOR
-+  // Run taps_kept reads TAPS_KEPT back to back between the events' own accesses. Every symbol's
-+  // count differs from the one before, so each change of value is the next symbol's count. It
-+  // must come after the previous symbol's last estimate, by TAPS_KEPT_DELAY_MIN cycles or more,
-+  // and be in place before the first estimate of its own symbol.
++  // Run keep_taps reads TAPS_KEPT back to back between the events' own accesses, from the start
++  // to the first reset. Until then every symbol's count differs from the one before, so each
++  // change of value is the next symbol's count. It must come after the previous symbol's last
++  // estimate, by TAPS_KEPT_DELAY_MIN cycles or more, and be in place before the first estimate
++  // of its own symbol.
++  bit taps_monitor_running = 1'b0;
 +  bit taps_monitor_stop = 1'b0;
 +  bit taps_monitor_done = 1'b0;
 +  int taps_changes = 0;
@@ -213,56 +267,60 @@
 +    taps_monitor_done = 1'b1;
 +  endtask
 +
++  task automatic stop_taps_monitor();
++    if (!taps_monitor_running)
++      return;
++    taps_monitor_running = 1'b0;
++    taps_monitor_stop = 1'b1;
++    wait (taps_monitor_done);
++    if (taps_changes != outputs_done)
++      flag_error($sformatf("TAPS_KEPT took %0d counts for %0d symbols", taps_changes, outputs_done));
++    if (taps_delay_min >= 0)
++      $display("taps_kept: %0d counts, the nearest read %0d core cycles after the previous symbol's last estimate",
++               taps_changes, taps_delay_min);
++    else
++      $display("taps_kept: %0d counts, none after a last estimate", taps_changes);
++  endtask
++
    // FILES
    task automatic load_files();
      string events_file;
-@@ -821,6 +941,10 @@
+@@ -821,6 +978,10 @@
      end
      if (test_name == "regs")
        cfg_late = 1;
-+    if (test_name == "taps_kept")
++    if (test_name == "keep_taps") begin
 +      taps_monitor_on = 1'b1;
-+    if (test_name == "taps_reset")
 +      reads_at_once = 1'b1;
++    end
      void'($value$plusargs("ready_low_pct=%d", ready_low_pct));
      void'($value$plusargs("pilot_gap_pct=%d", pilot_gap_pct));
      if ($value$plusargs("cfg_late=%d", late))
-@@ -858,8 +982,23 @@
+@@ -858,8 +1019,15 @@
      end
  
      watchdog_limit = core_cycle + run_bound();
-+    if (taps_monitor_on)
++    if (taps_monitor_on) begin
++      taps_monitor_running = 1'b1;
 +      fork
 +        taps_monitor();
 +      join_none
++    end
      run_events();
      final_drain();
-+    if (taps_monitor_on) begin
-+      taps_monitor_stop = 1'b1;
-+      wait (taps_monitor_done);
-+      if (taps_changes != outputs_done)
-+        flag_error($sformatf("TAPS_KEPT took %0d counts for %0d symbols", taps_changes, outputs_done));
-+      if (taps_delay_min >= 0)
-+        $display("taps_kept: %0d counts, the nearest read %0d core cycles after the previous symbol's last estimate",
-+                 taps_changes, taps_delay_min);
-+      else
-+        $display("taps_kept: %0d counts, none after a last estimate", taps_changes);
-+    end
++    stop_taps_monitor();
      finish_run(1'b1);
    end
  
 --- a/design.json
 +++ b/design.json
-@@ -49,7 +49,11 @@
+@@ -49,7 +49,8 @@
        "+test=core_reset",
        "+test=cfg_reset",
        "+test=reset_min",
 -      "+test=reset_xfer"
 +      "+test=reset_xfer",
-+      "+test=keep_all",
-+      "+test=keep_switch",
-+      "+test=taps_kept",
-+      "+test=taps_reset"
++      "+test=keep_taps"
      ]
    },
    "spec": "doc/spec.rst",

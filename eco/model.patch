@@ -155,13 +155,14 @@
              self.write(cm.REG_DENOISE, denoise)
          if full or default_class != 0:
              self.write(cm.REG_DOPPLER, default_class)
-@@ -259,12 +263,21 @@
+@@ -259,12 +263,22 @@
              discovery = cm.run_events(self.expand({}, ladders), chains=CHAINS, discover=True)
          events = self.expand(discovery.used_words, ladders)
          model = cm.run_events(events, chains=CHAINS)
 +        if self.distinct_counts:
-+            # the bench tells one symbol's TAPS_KEPT from the next only by its value
-+            for before, after in zip(model.log, model.log[1:]):
++            # until the first reset the bench tells one symbol's TAPS_KEPT from the next only by its value
++            first = [entry for entry in model.log if entry["segment"] == 0]
++            for before, after in zip(first, first[1:]):
 +                if before["kept"] == after["kept"]:
 +                    raise cm.ModelError("symbols 0x%02x and 0x%02x both keep %d taps"
 +                                        % (before["tag"], after["tag"], after["kept"]))
@@ -178,7 +179,7 @@
                  final.append((cm.EV_READ, addr, mask & given, value & mask & given))
              else:
                  final.append(event)
-@@ -714,8 +727,180 @@
+@@ -714,8 +728,181 @@
      return scenario
  
  
@@ -199,8 +200,7 @@
 +        scenario.read(cm.REG_PROF_DATA)
 +
 +
-+def run_keep_all():
-+    scenario = Scenario("keep_all", 112)
++def keep_all_part(scenario):
 +    th1 = [32768 - 400 * (i + 1) for i in range(15)]
 +    th2 = [32768 - 800 * (i + 1) for i in range(15)]
 +    scenario.settings(area=41, keep_all=1, th=[th1, th2, None])
@@ -214,11 +214,9 @@
 +    read_profile(scenario, [0, 1, 6, 37, 300, 1023])
 +    scenario.read(cm.REG_STATE)
 +    scenario.read(cm.REG_STATUS, expected=0)
-+    return scenario
 +
 +
-+def run_keep_switch():
-+    scenario = Scenario("keep_switch", 113)
++def keep_switch_part(scenario):
 +    scenario.settings(area=52)
 +    scenario.program_weights()
 +    channel = typical_channel(scenario.rng, doppler_hz=120.0)
@@ -260,14 +258,11 @@
 +    read_profile(scenario, [0, 2, 9, 511, 1022])
 +    scenario.read(cm.REG_STATE)
 +    scenario.read(cm.REG_STATUS, expected=0)
-+    return scenario
 +
 +
-+def run_taps_kept():
-+    # The bench reads TAPS_KEPT in the background in this run, so the counts of consecutive
-+    # symbols differ. Settings for the next symbol are committed in the passes of the current one.
-+    scenario = Scenario("taps_kept", 114)
-+    scenario.distinct_counts = True
++def taps_kept_part(scenario):
++    # Settings for the next symbol are committed in the passes of the current one, and the
++    # counts of consecutive symbols differ.
 +    scenario.settings(area=88)
 +    scenario.program_weights()
 +    channel = typical_channel(scenario.rng, doppler_hz=100.0)
@@ -292,11 +287,9 @@
 +    scenario.drain()
 +    scenario.read(cm.REG_TAPS_KEPT, exact=True)
 +    scenario.read(cm.REG_STATE)
-+    return scenario
 +
 +
-+def run_taps_reset():
-+    scenario = Scenario("taps_reset", 115)
++def taps_reset_part(scenario):
 +    channel = typical_channel(scenario.rng, doppler_hz=80.0)
 +
 +    def program():
@@ -350,13 +343,22 @@
 +    scenario.drain()
 +    scenario.read(cm.REG_TAPS_KEPT, exact=True)
 +    scenario.read(cm.REG_STATE)
-+    return scenario
 +
++
++def run_keep_taps():
++    # The bench reads TAPS_KEPT in the background until the first reset, so the counts part
++    # comes first. Each part ends drained, and a core reset separates the parts.
++    scenario = Scenario("keep_taps", 112)
++    scenario.distinct_counts = True
++    for part in (taps_kept_part, taps_reset_part, keep_switch_part, keep_all_part):
++        if part is not taps_kept_part:
++            scenario.core_reset()
++        part(scenario)
++    return scenario
 +
  RUNS = [run_workload, run_stall, run_tags, run_restart, run_regs, run_doppler, run_extreme,
 -        run_core_reset, run_cfg_reset, run_reset_min, run_reset_xfer]
-+        run_core_reset, run_cfg_reset, run_reset_min, run_reset_xfer, run_keep_all, run_keep_switch,
-+        run_taps_kept, run_taps_reset]
++        run_core_reset, run_cfg_reset, run_reset_min, run_reset_xfer, run_keep_taps]
  
  
  def main(argv=None):

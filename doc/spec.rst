@@ -374,6 +374,12 @@ starts from zero at each pass start. A core reset clears TAPS_KEPT, and
 nothing else does. The interface document (section Registers) gives when a
 read sees which symbol's count.
 
+KEEP_ALL and TAPS_KEPT are read back through a small register of their own
+in the register file. It is loaded in the cycle that loads the read data
+register, and the two are ORed on the way to the bridge's held data. The
+read multiplexer of release 1.0 is left as it was, so the ECO adds no logic
+to its paths, which are among the core clock's tighter ones.
+
 
 Doppler estimator
 =================

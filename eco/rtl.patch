@@ -1,6 +1,28 @@
 --- a/rtl/chest.sv
 +++ b/rtl/chest.sv
-@@ -126,6 +126,9 @@
+@@ -92,6 +92,7 @@
+   logic        reg_req, reg_write, reg_done;
+   logic [15:0] reg_addr;
+   logic [31:0] reg_wdata, reg_rdata;
++  logic [31:0] added_rdata, read_data;
+ 
+   chest_cfg_bridge u_cfg_bridge (
+     .cfg_clk     (cfg_clk),
+@@ -111,9 +112,12 @@
+     .reg_addr    (reg_addr),
+     .reg_wdata   (reg_wdata),
+     .reg_done    (reg_done),
+-    .reg_rdata   (reg_rdata)
++    .reg_rdata   (read_data)
+   );
+ 
++  // The release 1.1 read-back fields join the read data on their way to the bridge.
++  assign read_data = reg_rdata | added_rdata;
++
+   // ======================================================================
+   // REGISTERS AND SEQUENCER
+   // ======================================================================
+@@ -126,6 +130,9 @@
    logic               state_class_valid;
    logic [15:0]        symbols_done;
    logic [7:0]         area_id, thresh, dn_thresh;
@@ -10,7 +32,15 @@
    logic [2:0]         alpha, s, dn_alpha, dn_s;
    logic [3:0]         xshift, default_class, dn_xshift;
    logic [23:0]        gap_limit;
-@@ -162,11 +165,14 @@
+@@ -153,6 +160,7 @@
+     .reg_wdata          (reg_wdata),
+     .reg_done           (reg_done),
+     .reg_rdata          (reg_rdata),
++    .added_rdata        (added_rdata),
+     .window_busy        (window_busy),
+     .ctrl_restart       (ctrl_restart),
+     .status_tag_error   (ing_tag_error),
+@@ -162,11 +170,14 @@
      .state_class_last   (state_class_last),
      .state_class_valid  (state_class_valid),
      .state_symbols_done (symbols_done),
@@ -25,7 +55,7 @@
      .default_class      (default_class),
      .gap_limit          (gap_limit),
      .th_lag1            (th_lag1),
-@@ -200,6 +206,7 @@
+@@ -200,6 +211,7 @@
      .s                 (s),
      .xshift            (xshift),
      .thresh            (thresh),
@@ -33,7 +63,7 @@
      .default_class     (default_class),
      .gap_limit         (gap_limit),
      .ctrl_restart      (ctrl_restart),
-@@ -212,6 +219,7 @@
+@@ -212,6 +224,7 @@
      .dn_s              (dn_s),
      .dn_xshift         (dn_xshift),
      .dn_thresh         (dn_thresh),
@@ -41,7 +71,7 @@
      .dn_done           (dn_done),
      .dop_start         (dop_start),
      .dop_lag           (dop_lag),
-@@ -289,10 +297,13 @@
+@@ -289,10 +302,13 @@
      .s             (dn_s),
      .xshift        (dn_xshift),
      .thresh        (dn_thresh),
@@ -153,7 +183,15 @@
    localparam logic [15:0] ADDR_TH_LAG3   = 16'h0080;
 --- a/rtl/chest_regs.sv
 +++ b/rtl/chest_regs.sv
-@@ -26,6 +26,8 @@
+@@ -15,6 +15,7 @@
+   input  logic [31:0]        reg_wdata,
+   output logic               reg_done,
+   output logic [31:0]        reg_rdata,
++  output logic [31:0]        added_rdata,
+ 
+   // sequencer
+   input  logic               window_busy,
+@@ -26,6 +27,8 @@
    input  logic [3:0]         state_class_last,
    input  logic               state_class_valid,
    input  logic [15:0]        state_symbols_done,
@@ -162,7 +200,7 @@
  
    // active settings
    output logic [7:0]         area_id,
-@@ -33,6 +35,7 @@
+@@ -33,6 +36,7 @@
    output logic [2:0]         s,
    output logic [3:0]         xshift,
    output logic [7:0]         thresh,
@@ -170,7 +208,7 @@
    output logic [3:0]         default_class,
    output logic [23:0]        gap_limit,
    output logic [14:0][15:0]  th_lag1,
-@@ -58,6 +61,7 @@
+@@ -58,6 +62,7 @@
  
    // ADDRESS DECODE
    logic       hit_id, hit_ctrl, hit_status, hit_state, hit_area, hit_denoise, hit_doppler;
@@ -178,7 +216,7 @@
    logic       hit_gap, hit_commit, hit_wien_addr, hit_wien_lo, hit_wien_hi, hit_prof_addr, hit_prof_data;
    logic [2:0] hit_th;
    logic [2:0] th_index;
-@@ -71,6 +75,7 @@
+@@ -71,6 +76,7 @@
    assign hit_doppler    = reg_addr == ADDR_DOPPLER;
    assign hit_gap        = reg_addr == ADDR_GAP_LIMIT;
    assign hit_commit     = reg_addr == ADDR_COMMIT;
@@ -186,7 +224,7 @@
    assign hit_wien_addr  = reg_addr == ADDR_WIEN_ADDR;
    assign hit_wien_lo    = reg_addr == ADDR_WIEN_LO;
    assign hit_wien_hi    = reg_addr == ADDR_WIEN_HI;
-@@ -121,6 +126,7 @@
+@@ -121,6 +127,7 @@
    logic [1:0]             staged_s;          // S - 4
    logic [3:0]             staged_xshift;
    logic [7:0]             staged_thresh;
@@ -194,7 +232,7 @@
    logic [3:0]             staged_class;
    logic [23:0]            staged_gap;
    wire  [2:0][14:0][15:0] staged_th;
-@@ -134,6 +140,7 @@
+@@ -134,6 +141,7 @@
      staged_s      <= rst ? 2'(S_RESET - 3'd4)  : reg_wdata[5:4];
      staged_xshift <= rst ? XSHIFT_RESET        : reg_wdata[11:8];
      staged_thresh <= rst ? THRESH_RESET        : reg_wdata[23:16];
@@ -202,7 +240,7 @@
    end
  
    always_ff @(posedge staged_clk[2]) begin
-@@ -189,6 +196,7 @@
+@@ -189,6 +197,7 @@
      active_s      <= staged_s;
      xshift        <= staged_xshift;
      thresh        <= staged_thresh;
@@ -210,18 +248,35 @@
      default_class <= staged_class;
      gap_limit     <= staged_gap;
      active_th     <= staged_th;
-@@ -277,9 +285,10 @@
-     if (hit_status)    register_rdata = {23'd0, status_busy, 2'd0, status_sticky};
-     if (hit_state)     register_rdata = {state_symbols_done, 7'd0, state_class_valid, state_class_last, 2'd0, state_depth};
-     if (hit_area)      register_rdata = {24'd0, staged_area};
--    if (hit_denoise)   register_rdata = {8'd0, staged_thresh, 4'd0, staged_xshift, 1'b0, 1'b1, staged_s, 1'b0, staged_alpha};
-+    if (hit_denoise)   register_rdata = {7'd0, staged_keep_all, staged_thresh, 4'd0, staged_xshift, 1'b0, 1'b1, staged_s, 1'b0, staged_alpha};
-     if (hit_doppler)   register_rdata = {28'd0, staged_class};
-     if (hit_gap)       register_rdata = {8'd0, staged_gap};
-+    if (hit_taps_kept) register_rdata = {15'd0, taps_valid, 5'd0, taps_count};
-     if (hit_wien_addr) register_rdata = {24'd0, wien_addr};
-     if (hit_prof_addr) register_rdata = {22'd0, prof_addr};
-     if (|hit_th) begin
+@@ -288,6 +297,28 @@
+     end
+   end
+ 
++  // RELEASE 1.1 READ-BACK
++  // DENOISE.KEEP_ALL and TAPS_KEPT are read through registers of their own, loaded in the cycle that loads
++  // reg_rdata and merged with it where the bridge holds the data. The read multiplexer of release 1.0 stays
++  // as it was, so the change adds no logic to its paths.
++  logic        added_keep_all;
++  logic        added_valid;
++  logic [10:0] added_count;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      added_keep_all <= 1'b0;
++      added_valid    <= 1'b0;
++      added_count    <= '0;
++    end else if (access_state == ACC_IDLE && reg_req) begin
++      added_keep_all <= !reg_write && hit_denoise && staged_keep_all;
++      added_valid    <= !reg_write && hit_taps_kept && taps_valid;
++      added_count    <= (!reg_write && hit_taps_kept) ? taps_count : 11'd0;
++    end
++  end
++
++  assign added_rdata = {7'd0, added_keep_all, 7'd0, added_valid, 5'd0, added_count};
++
+   // ACCESS SEQUENCE
+   always_ff @(posedge clk) begin
+     if (rst) begin
 --- a/rtl/chest_seq.sv
 +++ b/rtl/chest_seq.sv
 @@ -17,6 +17,7 @@

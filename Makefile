@@ -22,6 +22,14 @@ FLOW_ROUTE := $(FLOW_COMMON) flow/route.tcl flow/route_checks.tcl flow/report.tc
 # The last layout stage, from which the GDS is streamed: the ECO on the routed database.
 FINAL ?= 7_eco
 
+# Release 1.1 is a functional ECO on this layout; its patched sources and layout live in their own folder.
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
 include $(wildcard tools/*.mk)
 .DEFAULT_GOAL := place
 
@@ -165,12 +173,6 @@ signoff: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 # RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED LAYOUT
 # The patches in eco/ apply to a copy of the released sources, which stay as they are. The copy is made again
 # when a patch or a released source changes.
-ECO_BUILD ?= build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model tests design.json
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_DESIGN := $(ECO_SRC)/design.json
 
 .PHONY: eco-src eco-test eco-sim
 eco-src: $(ECO_DESIGN)

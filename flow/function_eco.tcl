@@ -80,10 +80,18 @@ set start_states [cell_states]
 # PATCH
 # The patch is worked out from the routed netlist, its DEF and the new synthesis; the layout session only applies it.
 write_verilog $work/start.v
+# The patch is proved on the changed endpoints' cones before it is applied, with the prover that the make include
+# names.
 set patch_command [list python3 scripts/eco_patch.py --start $work/start.v --start-def $::env(FLOW_START_DEF) \
     --new $::env(FLOW_NETLIST) --lib {*}$::env(FLOW_LIBS) --scan-map $scan_flop_map --chains $scan_chains \
-    --tcl $work/patch.tcl --report $reports/patch.txt]
+    --tcl $work/patch.tcl --report $reports/patch.txt --netlist $work/patched.v \
+    --prove $::env(FLOW_ECO_PROVE) --work $work/proof]
 puts [exec {*}$patch_command 2>@1]
+
+# The whole patched netlist against the new synthesis, before anything is placed.
+set proof_command [list {*}$::env(FLOW_ECO_PROVE) --golden $::env(FLOW_NETLIST) --candidate $work/patched.v \
+    --work $work/proof/whole --clocks core_clk cfg_clk --scan-out scan_out --hold scan_en]
+puts "FLOW $stage patched netlist against the new synthesis: [exec {*}$proof_command 2>@1]"
 
 proc eco_cell {name master x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]

@@ -2,9 +2,11 @@
 # The patched copy is synthesized with the release's own script and settings; the ECO stage then patches the
 # release's final database. In the sub-make that synthesizes the copy, BUILD is the ECO's folder.
 ECO_STAGE := 8_function_eco
+# The ECO stage proves its patch on the changed cones with eqcheck, through this hook.
+ECO_PROVE = python3 tools/eco_prove.py --lib $(SYNTH_LIBS) --threads $(THREADS)
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 FLOW_FUNCTION_ECO := $(FLOW_COMMON) flow/function_eco.tcl flow/scan_trace.tcl flow/route_checks.tcl flow/report.tcl \
-    scripts/eco_patch.py
+    scripts/eco_patch.py tools/eco_prove.py
 
 ifneq ($(BUILD),$(ECO_BUILD))
 .PHONY: eco-synth eco-layout eco-gds
@@ -25,7 +27,7 @@ $(ECO_BUILD)/$(ECO_STAGE).odb: $(ECO_BUILD)/stamps/layout
 	@echo "layout stage $(ECO_STAGE)"
 	@DESIGN=$(DESIGN) FLOW_BUILD=$(ECO_BUILD) FLOW_STAGE=$(ECO_STAGE) FLOW_NETLIST=$(ECO_NETLIST) FLOW_SDC=$(SDC_FUNC) \
 	FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(THREADS) FLOW_SEED=$(PNR_SEED) FLOW_LIBS="$(SYNTH_LIBS)" \
-	FLOW_START_ODB=$(BUILD)/$(FINAL).odb FLOW_START_DEF=$(BUILD)/$(FINAL).def \
+	FLOW_START_ODB=$(BUILD)/$(FINAL).odb FLOW_START_DEF=$(BUILD)/$(FINAL).def FLOW_ECO_PROVE="$(ECO_PROVE)" \
 	laypnr -exit -no_splash -threads $(THREADS) -log $(ECO_BUILD)/logs/$(ECO_STAGE).log flow/function_eco.tcl > /dev/null \
 	    || { tail -40 $(ECO_BUILD)/logs/$(ECO_STAGE).log; exit 1; }
 	@grep -h '^FLOW\|^eco_patch' $(ECO_BUILD)/logs/$(ECO_STAGE).log || true

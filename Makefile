@@ -169,6 +169,7 @@ signoff: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 	$(MAKE) checks
 	$(MAKE) handoff
+	$(MAKE) signoff-eco
 
 # RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED LAYOUT
 # The patches in eco/ apply to a copy of the released sources, which stay as they are. The copy is made again
@@ -226,3 +227,51 @@ $(ECO_CASES)/cases.patch: FORCE
 	@cd $(ECO_CASES) && { (cd a && find tests -type f); (cd b && find tests -type f); } | LC_ALL=C sort -u | \
 	    while read file; do diff -uN --label a/$$file --label b/$$file a/$$file b/$$file; [ $$? -le 1 ] || exit 2; \
 	    done > cases.patch
+
+# ECO SIGN-OFF
+# The ECO's own checks and views run in sub-makes on its folder and final stage, with its patched RTL.
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_FROZEN := signoff/$(DESIGN)_eco.frozen.toml
+ECO_REPORTS = $(ECO_BUILD)/reports/$(ECO_STAGE)
+ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL=$(ECO_STAGE) RTL="$(ECO_RTL)" \
+    HANDOFF_GDS=$(abspath $(ECO_BUILD)/$(ECO_STAGE).gds) HANDOFF_SIGNOFF=build/signoff/$(DESIGN)_eco \
+    CHECK_CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt CHECK_SIGNOFF=build/signoff/$(DESIGN)_eco
+
+.PHONY: eco eco-frozen-commit eco-views eco-views-commit eco-checks eco-handoff eco-function eco-equiv signoff-eco
+
+# The frozen-layout exceptions follow from the ECO stage's reports; the committed copy must equal them.
+$(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/$(ECO_STAGE).odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start-cells $(ECO_REPORTS)/start_cells.txt --patch $(ECO_REPORTS)/patch.txt --out $@
+
+eco-frozen-commit: $(ECO_BUILD)/frozen.toml
+	cp $< $(ECO_FROZEN)
+
+eco: eco-gds $(ECO_BUILD)/frozen.toml
+
+eco-views: eco
+	@$(ECO_SUBMAKE) $(addprefix $(ECO_BUILD)/handoff/,$(HANDOFF_COMMITTED))
+
+# The ECO's timing models, as built; its LEF is release 1.0's and stays in views/.
+ECO_VIEWS_DIR := views/release_1_1
+eco-views-commit: eco-views
+	@mkdir -p $(ECO_VIEWS_DIR)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/handoff/$(DESIGN)_$(corner).lib) $(ECO_VIEWS_DIR)/
+	@! grep -l -i 'laypnr\|generated-by' $(ECO_VIEWS_DIR)/*.lib || { echo "$(ECO_VIEWS_DIR): a tool stamp is left"; exit 1; }
+
+eco-checks:
+	@$(ECO_SUBMAKE) checks
+
+eco-handoff:
+	@$(ECO_SUBMAKE) handoff
+
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+eco-equiv: eco
+	@$(ECO_SUBMAKE) equiv-route
+
+# Release 1.0's layout and sign-off come first in make signoff; the ECO is then built on that database.
+signoff-eco: eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)_eco
+	$(MAKE) eco-checks
+	$(MAKE) eco-handoff

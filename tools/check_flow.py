@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--design", default="chest")
     parser.add_argument("--stage", default="6_route")
+    parser.add_argument("--earlier", nargs="*", default=LATE_STAGES,
+                        help="earlier stages whose logs are read for dropped constraints (none for an ECO's own folder)")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
     keys = pending_keys(pathlib.Path(args.pending))
@@ -53,7 +55,7 @@ def main():
     flow_unrouted = re.compile(UNROUTED.format(stage))
 
     # CONSTRAINTS THAT MATCH NOTHING
-    for late in LATE_STAGES + ([stage] if stage not in LATE_STAGES else []):
+    for late in args.earlier + ([stage] if stage not in args.earlier else []):
         for line in need(build / "logs" / f"{late}.log").splitlines():
             if DROPPED.search(line):
                 failures.append(f"{late}: constraint matches nothing: {line[:160]}")

@@ -151,6 +151,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 test:
 	python3 -m pytest -q model
 	$(MAKE) sim
+	$(MAKE) eco-test
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -237,7 +238,7 @@ ECO_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL=$(ECO_STAGE)
     HANDOFF_GDS=$(abspath $(ECO_BUILD)/$(ECO_STAGE).gds) HANDOFF_SIGNOFF=build/signoff/$(DESIGN)_eco \
     CHECK_CHAIN_REPORT=$(ECO_REPORTS)/scan_chains.txt CHECK_SIGNOFF=build/signoff/$(DESIGN)_eco
 
-.PHONY: eco eco-frozen-commit eco-views eco-views-commit eco-checks eco-handoff eco-function eco-equiv signoff-eco
+.PHONY: eco eco-check-flow ci-eco eco-frozen-commit eco-views eco-views-commit eco-checks eco-handoff eco-function eco-equiv signoff-eco
 
 # The frozen-layout exceptions follow from the ECO stage's reports; the committed copy must equal them.
 $(ECO_BUILD)/frozen.toml: $(ECO_BUILD)/$(ECO_STAGE).odb scripts/eco_frozen.py
@@ -269,6 +270,13 @@ eco-function: $(ECO_DESIGN)
 
 eco-equiv: eco
 	@$(ECO_SUBMAKE) equiv-route
+
+eco-check-flow: eco
+	python3 tools/check_flow.py --build $(ECO_BUILD) --stage $(ECO_STAGE) --earlier --pending signoff/pending
+
+# Landing: the ECO's layout on the release database, its gates and the proof of its routed netlist against the
+# patched RTL.
+ci-eco: eco-check-flow eco-equiv
 
 # Release 1.0's layout and sign-off come first in make signoff; the ECO is then built on that database.
 signoff-eco: eco-views

@@ -759,7 +759,9 @@ def attempt():
         cell = CELLS[new.insts[flop]]
         clock_pin = sorted(cell.clock_pins)[0]
         clock_net = new.pins[flop][clock_pin]
-        siblings = [inst for inst, pin in new.loads[clock_net] if inst in start.insts and pin == clock_pin]
+        # Registers only: a clock gate's own input sits above the register leaves and is clocked earlier.
+        siblings = [inst for inst, pin in new.loads[clock_net]
+                    if inst in start.insts and pin == clock_pin and new.kind(inst) == "flop"]
         siblings = [inst for inst in siblings
                     if enable_of(new, new_sim, inst)[0] == enable_of(start, start_sim, inst)[0]]
         if not siblings:

@@ -37,12 +37,12 @@ except = [
   "_121867_",  # removed OA21x2_ASAP7_75t_L, no loads after the patch
   "u_denoise.keep_all_q$_DFFE_PP_",  # new register on clock net clknet_0__017117_
   "u_denoise.kept_count[0]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[10]$_DFF_P_",  # new register on clock net clknet_leaf_3__016514_
+  "u_denoise.kept_count[10]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[1]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[2]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[3]$_DFF_P_",  # new register on clock net clknet_leaf_3__016514_
+  "u_denoise.kept_count[3]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[4]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[5]$_DFF_P_",  # new register on clock net clknet_leaf_3__016514_
+  "u_denoise.kept_count[5]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[6]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[7]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[8]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
@@ -62,19 +62,19 @@ except = [
   "u_denoise.u_noise_floor.compare_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_56__016514_
   "u_denoise.u_noise_floor.keep_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.u_noise_floor.product_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_40__016514_
-  "u_regs.added_count[0]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[10]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[1]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[2]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[3]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[4]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[5]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[6]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[7]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_count[8]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
+  "u_regs.added_count[0]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[10]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[1]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[2]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[3]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[4]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[5]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[6]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[7]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[8]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
   "u_regs.added_count[9]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_91_core_clk
-  "u_regs.added_keep_all$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
-  "u_regs.added_valid$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_4_core_clk
+  "u_regs.added_keep_all$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_valid$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
   "u_regs.keep_all$_DFF_P_",  # new register on clock net clknet_leaf_7__016516_
   "u_regs.staged_keep_all$_SDFF_PP0_",  # new register on clock net clknet_0__016512_
   "u_seq.dn_keep_all$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_66_core_clk

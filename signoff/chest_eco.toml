@@ -67,8 +67,9 @@ scheme = "qualified"
 from = ["u_cfg_bridge.held_write", "u_cfg_bridge.held_addr", "u_cfg_bridge.held_wdata", "u_cfg_bridge.held_rdata"]
 reason = "held data, read only while the synchronized request or done level is seen"
 
+# The patched copy's runs carry its case folder, which names each run too.
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 
 # FROZEN LAYOUT

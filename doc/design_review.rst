@@ -158,3 +158,82 @@ four-state reset simulation.
        access is not repeated.
      - ``core_reset``, ``reset_xfer``, ``reset_min``
      - passes
+
+
+Release 1.1 change
+==================
+
+The plan of the release 1.1 ECO (DENOISE.KEEP_ALL and TAPS_KEPT, built on
+release 1.0's routed layout) was read the same way before any of it was
+built, and gave cases E1 to E5. Each fix is in the plan that was then
+built. The status is that of the ECO's whole sign-off (run record "Release
+1.1: functional ECO on the release layout") and of the project's own
+checks on the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - Run ``regs`` writes 0x5555_5555 and 0xAAAA_AAAA to DENOISE and
+       reads them back. With KEEP_ALL in bit 24 the first read gives
+       0x0155_0555, so release 1.0's expectation fails on the new RTL.
+     - medium
+     - The run's cases are written again by the patched model. Only that
+       read changes (event 52, 0x0055_0555 to 0x0155_0555), and the run
+       record lists it. The second pattern clears bit 24 before the first
+       COMMIT, so KEEP_ALL never reaches a pass there.
+     - ``regs`` on the patched RTL
+     - passes
+   * - E2
+     - A count of 0 was ambiguous: after a restart it could mean that the
+       count had been cleared or that every tap was zeroed.
+     - medium
+     - Only a core reset clears TAPS_KEPT, and VALID tells a cleared
+       register from a zero count. A restart keeps the previous count
+       until the next mask step completes.
+     - ``keep_taps`` (reset in mid-pass, restart at the next first pilot,
+       a symbol with every tap zeroed)
+     - passes
+   * - E3
+     - Changed cones were taken as register inputs only. The mask reaches
+       pair B's write data without a register in between, and a read-back
+       change can reach a clock gate's enable, so an ECO that patched
+       registers alone would leave SRAM pins and gates on the old
+       function.
+     - high
+     - Every register's effective next state (its gates' enables
+       included), every SRAM input and every output is compared. The
+       override sits on the noise floor's ``keep`` register, so no SRAM
+       pin changes. The patch's cones and the whole patched netlist are
+       proved against the new synthesis before placement, and sign-off's
+       equivalence check proves the routed result.
+     - ECO stage proofs, ``equiv`` of the ECO's sign-off
+     - passes
+   * - E4
+     - The chain report of release 1.0 comes from placement. After the ECO
+       it no longer describes the chains, so the scan shift simulation and
+       the floorplan check would pass or fail on the wrong lengths.
+     - medium
+     - The ECO stage traces every chain from ``scan_in`` to ``scan_out`` in
+       its own database and writes its own report, which both checks read.
+     - ``check-scan`` and ``check-floorplan`` on the ECO layout
+     - passes
+   * - E5
+     - Goals taken over from a full flow break under the ECO's method: the
+       router rewires neighbours of the touched nets, hold repair adds
+       cells that the cone count does not hold, and a start cell resized
+       by repair must move.
+     - medium
+     - The goals are derived from the cone and a trial ECO run (cells
+       added at most twice the cones' synthesized cells, no start cell
+       moved, rerouted nets bounded with a margin over the trial). Start
+       cells change only by a threshold swap in place.
+     - ``frozen`` and ``goals`` of the ECO's sign-off
+     - passes

@@ -19,6 +19,7 @@ from collections import defaultdict
 WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 TRUST = WIDTH // 64          # a signature with fewer ones or zeros is not trusted as a match
+LEAF_ADDED = 3               # new registers on one clock leaf
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="netlist of the routed layout")
@@ -755,6 +756,7 @@ def attempt():
     # CLOCK AND SCAN ENABLE OF NEW REGISTERS
     # A new register hangs on the leaf that clocks the nearest start register of its own clock in the new netlist.
     clock_of = {}
+    leaf_load = defaultdict(int)
     for flop in added_flops:
         cell = CELLS[new.insts[flop]]
         clock_pin = sorted(cell.clock_pins)[0]
@@ -766,7 +768,11 @@ def attempt():
                     if enable_of(new, new_sim, inst)[0] == enable_of(start, start_sim, inst)[0]]
         if not siblings:
             fail(f"{flop}: no start register shares its clock {clock_net} with the same enable")
-        nearest = min(siblings, key=lambda inst: distance(place[inst], wanted[flop]))
+        # A leaf takes a few new sinks at most, so that its slew and arrival stay near the tree's own.
+        siblings = sorted(siblings, key=lambda inst: distance(place[inst], wanted[flop]))
+        roomy = [inst for inst in siblings if leaf_load[start.pins[inst][clock_pin]] < LEAF_ADDED]
+        nearest = (roomy or siblings)[0]
+        leaf_load[start.pins[nearest][clock_pin]] += 1
         clock_of[flop] = (clock_pin, start.pins[nearest][clock_pin], nearest)
         connections.append((flop, clock_pin, start.pins[nearest][clock_pin]))
     scan_flops = [name for name in start_flops if "SE" in start.pins[name] and name in place]

@@ -39,42 +39,42 @@ except = [
   "u_denoise.kept_count[0]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[10]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
   "u_denoise.kept_count[1]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[2]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[3]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[4]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[5]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[6]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[7]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[8]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.kept_count[9]$_DFF_P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[0]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[10]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[1]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[2]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[3]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[4]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[5]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[6]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[7]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[8]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_count[9]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.taps_valid$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_40__016514_
+  "u_denoise.kept_count[2]$_DFF_P_",  # new register on clock net clknet_leaf_41__016514_
+  "u_denoise.kept_count[3]$_DFF_P_",  # new register on clock net clknet_leaf_41__016514_
+  "u_denoise.kept_count[4]$_DFF_P_",  # new register on clock net clknet_leaf_41__016514_
+  "u_denoise.kept_count[5]$_DFF_P_",  # new register on clock net clknet_leaf_46__016514_
+  "u_denoise.kept_count[6]$_DFF_P_",  # new register on clock net clknet_leaf_46__016514_
+  "u_denoise.kept_count[7]$_DFF_P_",  # new register on clock net clknet_leaf_46__016514_
+  "u_denoise.kept_count[8]$_DFF_P_",  # new register on clock net clknet_leaf_49__016514_
+  "u_denoise.kept_count[9]$_DFF_P_",  # new register on clock net clknet_leaf_49__016514_
+  "u_denoise.taps_count[0]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_13__016514_
+  "u_denoise.taps_count[10]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_13__016514_
+  "u_denoise.taps_count[1]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_13__016514_
+  "u_denoise.taps_count[2]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_49__016514_
+  "u_denoise.taps_count[3]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_28__016514_
+  "u_denoise.taps_count[4]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_28__016514_
+  "u_denoise.taps_count[5]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_28__016514_
+  "u_denoise.taps_count[6]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_42__016514_
+  "u_denoise.taps_count[7]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_42__016514_
+  "u_denoise.taps_count[8]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_42__016514_
+  "u_denoise.taps_count[9]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_43__016514_
+  "u_denoise.taps_valid$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_43__016514_
   "u_denoise.u_noise_floor.compare_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_56__016514_
-  "u_denoise.u_noise_floor.keep_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_40__016514_
-  "u_denoise.u_noise_floor.product_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_40__016514_
+  "u_denoise.u_noise_floor.keep_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_43__016514_
+  "u_denoise.u_noise_floor.product_valid$_SDFF_PP0_",  # new register on clock net clknet_leaf_47__016514_
   "u_regs.added_count[0]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
   "u_regs.added_count[10]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
   "u_regs.added_count[1]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[2]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[3]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[4]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[5]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[6]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[7]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_count[8]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_count[2]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_68_core_clk
+  "u_regs.added_count[3]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_68_core_clk
+  "u_regs.added_count[4]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_62_core_clk
+  "u_regs.added_count[5]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_68_core_clk
+  "u_regs.added_count[6]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_66_core_clk
+  "u_regs.added_count[7]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_62_core_clk
+  "u_regs.added_count[8]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_66_core_clk
   "u_regs.added_count[9]$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_91_core_clk
-  "u_regs.added_keep_all$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
-  "u_regs.added_valid$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_63_core_clk
+  "u_regs.added_keep_all$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_91_core_clk
+  "u_regs.added_valid$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_62_core_clk
   "u_regs.keep_all$_DFF_P_",  # new register on clock net clknet_leaf_7__016516_
   "u_regs.staged_keep_all$_SDFF_PP0_",  # new register on clock net clknet_0__016512_
   "u_seq.dn_keep_all$_SDFFE_PP0P_",  # new register on clock net clknet_leaf_66_core_clk

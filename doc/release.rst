@@ -1,6 +1,58 @@
-=========================
-Muskoka-CHEST release 1.0
-=========================
+======================
+Muskoka-CHEST releases
+======================
+
+Release 1.1
+===========
+
+Release 1.1 adds two register functions for the modem's firmware, which tunes
+DENOISE.THRESH in the field: DENOISE.KEEP_ALL (bit 24) turns the tap mask off for lab
+comparisons with the plain estimate, and TAPS_KEPT (0x0024) reads how many delay taps the
+latest mask step kept (interface document, section Registers). Nothing else changes at the
+ports or in the registers, and the throughput is the same.
+
+The change is an ECO on release 1.0's routed layout, since the die, the pin order and the
+views are already in the integrator's floorplan. Release 1.0's RTL, bench and scripts are
+unchanged, and ``make signoff`` still rebuilds and signs it off first. The RTL, model and
+bench changes are patches in ``eco/`` that make applies to a copy in the build folder; the
+ECO stage (``make eco``) patches release 1.0's final database, and the ECO has its own
+sign-off configuration, ``signoff/chest_eco.toml``, with the same locked limits, a frozen
+layout table and its own goals (run record "Release 1.1: functional ECO on the release
+layout").
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - GDS, netlist, SPEF
+     - new: ``build/eco/handoff/`` after ``make eco-handoff``; they replace release 1.0's
+   * - abstract LEF and pin order
+     - unchanged: ``views/chest.lef``, which the ECO's sign-off compares with the LEF that the
+       ECO layout gives
+   * - Liberty, SS, TT and FF
+     - new: ``views/release_1_1/chest_*.lib``; they differ from release 1.0's by more than
+       the rebuilt bars
+   * - constraints, per mode and corner
+     - rebuilt from the ECO layout in ``build/eco/handoff/``; the SDC sources are unchanged
+
+Rebuilding release 1.1
+----------------------
+
+From a clean checkout of the release 1.1 commit (see the README), with the tools of
+``tools/README.rst`` installed and the machine's ``signoff`` command on the path:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/chest_eco.toml --release --out build/signoff/release_1_1
+
+``make signoff`` builds and signs off release 1.0 as below, then builds the patched copy,
+synthesizes it, runs the ECO stage on release 1.0's final database, builds the ECO's views,
+runs the ECO's whole sign-off, the own checks on the ECO layout and ``make eco-handoff``.
+
+Release 1.0
+===========
 
 Release 1.0 of ``chest`` is the block as signed off at commit a575674: one flat ASAP7
 block of 250.56 x 168.48 um, ``CHAINS`` = 2, ``core_clk`` at 0.709 ns and ``cfg_clk`` at
@@ -8,7 +60,7 @@ block of 250.56 x 168.48 um, ``CHAINS`` = 2, ``core_clk`` at 0.709 ns and ``cfg_
 checkout with the locked limits beside it.
 
 Hand-off views
-==============
+--------------
 
 ``make handoff`` builds every view from the final layout. The abstract and the three timing
 models are also committed in ``views/``.
@@ -45,7 +97,7 @@ Each committed view begins with a comment naming the make target that wrote it, 
 no date or path, so a rebuild of the same layout gives the same bytes.
 
 Pin order
-=========
+---------
 
 The pin order is frozen since RTL freeze. Its source is the interface document, section
 "Pin order", whose table the hand-off check compares with the abstract's pins by name,
@@ -54,7 +106,7 @@ corners and the first pin of each edge as fixed figures (specification, section
 "Floorplan").
 
 Known limits
-============
+------------
 
 - Power and IR drop rest on the SRAMs' typical-only views and the specification's macro
   power; they are estimates, and the sign-off's power figure counts the SRAMs twice
@@ -65,8 +117,8 @@ Known limits
   polarity only.
 - No layout with ``CHAINS`` = 1 was built.
 
-Rebuilding the release
-======================
+Rebuilding release 1.0
+----------------------
 
 From a clean checkout of commit a575674, with the tools of ``tools/README.rst``
 installed and the machine's ``signoff`` command on the path:

@@ -977,7 +977,8 @@ It prints two figures:
 
 The planned runs are ``workload``, ``stall``, ``tags``, ``restart``,
 ``regs``, ``doppler``, ``extreme``, ``core_reset``, ``cfg_reset``,
-``reset_min`` and ``reset_xfer``. Each run is selected by ``+test=NAME``.
+``reset_min`` and ``reset_xfer``, and release 1.1 adds ``keep_taps`` for
+KEEP_ALL and TAPS_KEPT. Each run is selected by ``+test=NAME``.
 Besides the testbench, a short four-state simulation checks that no
 control output is unknown after reset, and a scan shift simulation passes
 a pattern through every chain. The design review lists which run covers
@@ -999,6 +1000,23 @@ read-back of the threshold table, whose odd-word index could pass the end
 of its 15 words. The table is padded with a zero word that is never
 returned, so read data, ports and pin order are unchanged, and the proof
 now runs with every x of the reference left free.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds DENOISE.KEEP_ALL and TAPS_KEPT as an ECO on release 1.0's
+routed layout. The released RTL stays frozen. The RTL, model, bench and
+case changes are patches in ``eco/``, which make applies to a copy, and
+the bench adds the run ``keep_taps``. The ECO stage takes the changed
+cones from a synthesis of the patched copy into release 1.0's final
+database. A cone is changed where an endpoint's function differs: a
+register's next state (its clock gates' enables included), an SRAM input
+or an output. Registers keep their names, and new registers join the scan
+chains and the leaves of the clock tree. Outline, ports, pins, pin order
+and the place of every start cell are frozen, and the ECO has a sign-off
+configuration of its own with the same limits. Run record "Release 1.1:
+functional ECO on the release layout" gives the method, the goals and the
+figures.
 
 Test inputs
 -----------

@@ -16,16 +16,16 @@ chest,timed_endpoints,64745
 chest,wire_length_um,482010
 chest_eco,bench_est_bubble_cycles,0
 chest_eco,bench_rs_latency_cycles,12358
-chest_eco,cell_area_um2,13012
+chest_eco,cell_area_um2,13011.1
 chest_eco,core_area_um2,40422.8
 chest_eco,die_area_um2,42214.3
 chest_eco,excepted_endpoints,4839
 chest_eco,exceptions,19
-chest_eco,hold_slack_ns,0.011702
+chest_eco,hold_slack_ns,0.011701
 chest_eco,max_delays_ns,18.209
 chest_eco,period_ns,0.709
-chest_eco,power_mw,121.842
-chest_eco,setup_slack_ns,0.031006
+chest_eco,power_mw,121.837
+chest_eco,setup_slack_ns,0.038859
 chest_eco,synth_cells,66969
 chest_eco,timed_endpoints,64917
-chest_eco,wire_length_um,490405
+chest_eco,wire_length_um,491443

@@ -707,18 +707,26 @@ def attempt():
     net_cells = defaultdict(list)
     for inst, pin, net in connections:
         net_cells[net].append(inst)
+
+
+    def spread(wanted, fixed):
+        for _ in range(100):
+            for inst in new_cells:
+                if inst in fixed:
+                    continue
+                points = []
+                for net in cell_nets[inst]:
+                    if net not in new_nets:
+                        points += start_neighbours(net)
+                    for other in net_cells[net]:
+                        if other != inst and other in wanted:
+                            points.append(wanted[other])
+                if points:
+                    wanted[inst] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
     wanted = {}
-    for _ in range(100):
-        for inst in new_cells:
-            points = []
-            for net in cell_nets[inst]:
-                if net not in new_nets:
-                    points += start_neighbours(net)
-                for other in net_cells[net]:
-                    if other != inst and other in wanted:
-                        points.append(wanted[other])
-            if points:
-                wanted[inst] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    spread(wanted, set())
     unplaced = [inst for inst in new_cells if inst not in wanted]
     if unplaced:
         fail(f"no place for {unplaced[0]}")
@@ -727,6 +735,34 @@ def attempt():
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
+
+    # CLOCK LEAVES OF NEW REGISTERS
+    # A new register hangs on the leaf that clocks the nearest start register of its own clock in the new netlist,
+    # and is placed beside that register, so that the leaf gains a pin and no long wire: placed beside its logic, a
+    # register 60 um from its leaf had added 12 fF to the leaf and 13 ps to the launch of its other registers. The
+    # other new cells then take their places again around the registers.
+    clock_of = {}
+    leaf_load = defaultdict(int)
+    for flop in added_flops:
+        cell = CELLS[new.insts[flop]]
+        clock_pin = sorted(cell.clock_pins)[0]
+        clock_net = new.pins[flop][clock_pin]
+        # Registers only: a clock gate's own input sits above the register leaves and is clocked earlier.
+        siblings = [inst for inst, pin in new.loads[clock_net]
+                    if inst in start.insts and pin == clock_pin and new.kind(inst) == "flop"]
+        siblings = [inst for inst in siblings
+                    if enable_of(new, new_sim, inst)[0] == enable_of(start, start_sim, inst)[0]]
+        if not siblings:
+            fail(f"{flop}: no start register shares its clock {clock_net} with the same enable")
+        # A leaf takes a few new sinks at most, so that its slew and arrival stay near the tree's own.
+        siblings = sorted(siblings, key=lambda inst: distance(place[inst], wanted[flop]))
+        roomy = [inst for inst in siblings if leaf_load[start.pins[inst][clock_pin]] < LEAF_ADDED]
+        nearest = (roomy or siblings)[0]
+        leaf_load[start.pins[nearest][clock_pin]] += 1
+        clock_of[flop] = (clock_pin, start.pins[nearest][clock_pin], nearest)
+    for flop, (_, _, sibling) in clock_of.items():
+        wanted[flop] = place[sibling]
+    spread(wanted, set(clock_of))
 
     # A reused signal is taken from the copy of it (the net itself or a buffered copy) whose driver lies nearest to
     # the new cell, so that the patch does not load the root of a buffer tree across the die. Copies that already
@@ -754,27 +790,8 @@ def attempt():
 
 
     # CLOCK AND SCAN ENABLE OF NEW REGISTERS
-    # A new register hangs on the leaf that clocks the nearest start register of its own clock in the new netlist.
-    clock_of = {}
-    leaf_load = defaultdict(int)
-    for flop in added_flops:
-        cell = CELLS[new.insts[flop]]
-        clock_pin = sorted(cell.clock_pins)[0]
-        clock_net = new.pins[flop][clock_pin]
-        # Registers only: a clock gate's own input sits above the register leaves and is clocked earlier.
-        siblings = [inst for inst, pin in new.loads[clock_net]
-                    if inst in start.insts and pin == clock_pin and new.kind(inst) == "flop"]
-        siblings = [inst for inst in siblings
-                    if enable_of(new, new_sim, inst)[0] == enable_of(start, start_sim, inst)[0]]
-        if not siblings:
-            fail(f"{flop}: no start register shares its clock {clock_net} with the same enable")
-        # A leaf takes a few new sinks at most, so that its slew and arrival stay near the tree's own.
-        siblings = sorted(siblings, key=lambda inst: distance(place[inst], wanted[flop]))
-        roomy = [inst for inst in siblings if leaf_load[start.pins[inst][clock_pin]] < LEAF_ADDED]
-        nearest = (roomy or siblings)[0]
-        leaf_load[start.pins[nearest][clock_pin]] += 1
-        clock_of[flop] = (clock_pin, start.pins[nearest][clock_pin], nearest)
-        connections.append((flop, clock_pin, start.pins[nearest][clock_pin]))
+    for flop, (clock_pin, leaf, _) in sorted(clock_of.items()):
+        connections.append((flop, clock_pin, leaf))
     scan_flops = [name for name in start_flops if "SE" in start.pins[name] and name in place]
     for flop in added_flops:
         nearest = min(scan_flops, key=lambda inst: distance(place[inst], wanted[flop]))

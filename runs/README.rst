@@ -178,3 +178,14 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 12,982
      - Release 1.0
+   * - 017
+     - 7e4570c
+     - ECO stage on release 1.0's layout, whole ECO sign-off, own checks and views, PASS; the
+       release run from a clean checkout at the end of the record
+     - +38.9
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 13,011
+     - Release 1.1: functional ECO on the release layout

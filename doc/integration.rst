@@ -7,10 +7,86 @@ instances, one per receive-antenna pair, each built with ``CHAINS`` = 2, placed 
 demodulator (west, pilots in) and the equalizer (east, estimates out). These notes say what the
 top level needs to place, connect, clock, power and time it.
 
-Every figure below is from the final layout of commit f718ef9 (stage ``7_eco``): its whole
-sign-off (run record "Whole sign-off of the closure"), its own checks (``make checks``), and
-``make handoff`` and ``make handoff-report`` on it. The views in ``views/`` are those of this
-layout.
+Every figure below, outside the section "Release 1.1", is release 1.0's, from the final
+layout of commit f718ef9 (stage ``7_eco``): its whole sign-off (run record "Whole sign-off of
+the closure"), its own checks (``make checks``), and ``make handoff`` and ``make
+handoff-report`` on it. The views in ``views/`` are those of this layout.
+
+Release 1.1
+===========
+
+Release 1.1 adds DENOISE.KEEP_ALL and TAPS_KEPT (interface document, section "Registers") as
+an ECO on release 1.0's routed layout. The outline, the ports, the pin order and every start
+cell's place are unchanged; 238 cells were added and 33 removed (run record "Release 1.1:
+functional ECO on the release layout", which gives every figure of this section). To move a
+top level from release 1.0 to release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - abstract LEF, pin order
+     - unchanged: keep ``views/chest.lef``. The ECO's sign-off compares the LEF that its layout
+       gives with this file and found them equal.
+   * - GDS
+     - replace with ``build/eco/handoff/chest.gds`` from ``make eco-handoff``
+   * - netlist
+     - replace with ``build/eco/handoff/chest.v``
+   * - SPEF, SS, TT and FF
+     - replace with ``build/eco/handoff/chest_*.spef``
+   * - Liberty, SS, TT and FF
+     - replace with ``views/release_1_1/chest_*.lib``. They differ from release 1.0's by more
+       than the sign-off's rebuilt bars, so the top level times with the new ones.
+   * - stand-alone constraints
+     - replace with ``build/eco/handoff/chest_MODE_CORNER.sdc``; their reference arrivals
+       moved by up to 1 ps. The project's constraints did not change.
+
+Clock figures of the release 1.1 layout, from the own clock check (``make eco-checks``), with
+the constraints' BUFx4 driver on the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest register
+     - latest sink
+     - skew, registers
+     - skew, all sinks
+   * - SS
+     - 259.2 ps
+     - 284.7 ps
+     - 25.4 ps
+     - 26.6 ps
+   * - TT
+     - 188.3 ps
+     - 208.3 ps
+     - 19.9 ps
+     - 20.1 ps
+   * - FF
+     - 146.9 ps
+     - 164.8 ps
+     - 17.9 ps
+     - 17.9 ps
+
+The sign-off's mean arrival at SS is 257.7 ps (257.2 ps in release 1.0), its skew 25.3 ps.
+Earliest and latest arrivals moved by 1 ps at most from release 1.0's (section "Clocks").
+
+Timing: setup +38.9 ps and hold +11.7 ps at sign-off. The models' clock-to-output from
+``core_clk`` spans 331.1 to 459.0 ps at SS, 239.9 to 331.9 ps at TT and 186.8 to 262.4 ps at
+FF (release 1.0: 330.9 to 458.6, 239.8 to 331.6 and 186.7 to 261.8 ps). The stand-alone
+constraints lie within 12.89 ps of the sign-off's port slacks at SS (tolerance 14.18 ps).
+
+Scan: the 43 new registers joined the chains, which now hold 957 flops (chains 0 to 6, 14
+and 15) or 956 (chains 7 to 13). Chains 0 to 6 gained three flops with an inverting output
+and now invert; chains 14 and 15 still invert and chains 7 to 13 do not. Test patterns for
+release 1.0 do not apply to release 1.1: the chains' lengths and polarity changed. The
+chain order is in ``build/eco/reports/8_function_eco/scan_chains.txt``.
+
+Power and IR drop are those of release 1.0 to the figure shown: 121.8 mW at TT and 1.19% of
+drop (both estimates, section "Power"). The registers behave as in the interface document;
+software for release 1.0 that writes 0 to DENOISE bit 24 runs unchanged, since KEEP_ALL
+resets to 0 and 0x0024 read 0 before.
 
 Views
 =====

@@ -36,6 +36,24 @@ layout").
    * - constraints, per mode and corner
      - rebuilt from the ECO layout in ``build/eco/handoff/``; the SDC sources are unchanged
 
+Figures and known limits
+------------------------
+
+Release 1.1's whole sign-off gave setup +38.9 ps and hold +11.7 ps, clock skew 25.3 ps and
+clock slew 26.1 ps; the ECO added 238 cells, removed 33, resized and moved none, and rerouted
+495 nets (run record "Release 1.1: functional ECO on the release layout", which also tables
+release 1.0 beside it). Release 1.0's known limits below hold for release 1.1 too. Further:
+
+- The 43 new registers changed the scan chains' lengths (957 and 956 flops) and made chains
+  0 to 6 inverting, so release 1.0's test patterns do not apply (integration notes, section
+  "Release 1.1").
+- The ECO's patch reuses routed nets; it rests on the stage's cone proofs and the sign-off's
+  equivalence of the routed netlist with the patched RTL, in functional mode only.
+- The bench times the TAPS_KEPT update bound to within one register access (about 210
+  cycles), and no run puts a first pilot in the cycle of a COMMIT copy.
+- Outside the sign-off's mutant draw, one mutant on the load condition of the denoiser's
+  KEEP_ALL copy survives a second draw; no test reaches it.
+
 Rebuilding release 1.1
 ----------------------
 

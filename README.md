@@ -21,40 +21,63 @@ step are in `tools/README.rst`. Run records are in `runs/`.
 
 ## Status
 
-Release 1.0 is commit a575674 (`doc/release.rst`). From a clean checkout of it with the
-locked limits beside it, `make signoff` rebuilt the block and gave SIGNOFF PASS with every own
-check and the hand-off checks passing, and `signoff run signoff/chest.toml --release` gave
-SIGNOFF PASS with nothing pending (run record 016). No sign-off item is pending.
+Two releases stand, both signed off (`doc/release.rst`):
 
-The figures below are those of the release run on commit a575674 (run record 016) and of the
-own checks in it. Its layout is that of commit f718ef9, whose whole sign-off (run record 014)
-gave the same figures; only the control mutants rose after it. The outline, the pin order
-and the RTL are frozen; the one RTL change after freeze (commit acb9482) removed a source of
-unknowns from the equivalence proof and changed no function.
+- **Release 1.0**, commit a575674: the block as first signed off. From a clean checkout of it
+  with the locked limits beside it, `make signoff` and `signoff run signoff/chest.toml
+  --release` gave SIGNOFF PASS with nothing pending (run record 016).
+- **Release 1.1**, the commit that brought this README to release 1.1 (the first whose status
+  names it): DENOISE.KEEP_ALL and TAPS_KEPT, built as an ECO on release 1.0's routed layout
+  with release 1.0's outline, pins, pin order, LEF and start-cell placement unchanged. Its
+  configuration `signoff/chest_eco.toml` gave SIGNOFF PASS on commit 7e4570c with every own
+  check and the hand-off checks passing (run record 017). The release run from a clean
+  checkout is at the end of run record 017.
 
-| target | limit | measured | run, commit |
+`make signoff` rebuilds release 1.0, signs it off, then builds the ECO on its final database
+and signs that off with its own configuration. No sign-off item is pending.
+
+Release 1.0's figures are those of its release run (run record 016, commit a575674), whose
+layout is that of commit f718ef9 (run record 014 gave the same figures). Release 1.1's are
+those of the ECO's whole sign-off and own checks on commit 7e4570c (run record 017); on that
+run release 1.0 was rebuilt from commit 266b507, whose release 1.0 sources equal a575674's,
+and repeated record 016's figures.
+
+| target | limit | release 1.0 (016, a575674) | release 1.1 (017, 7e4570c) |
 |---|---|---|---|
-| core_clk period | 0.709 ns | setup slack +39.8 ps, all modes and corners | release 016, a575674 |
-| hold | no negative slack | +11.7 ps at FF; the flow aims at 10 ps plus a 2.5 ps allowance for its measured gap to sign-off | release 016, a575674 |
-| RS symbol, last pilot to last estimate | 17,000 cycles | 12,358 cycles | bench `test=workload` in release 016, a575674 |
-| bubbles inside a sweep | 0 | 0 | bench in release 016, a575674 |
-| clock insertion delay | 380 ps | 257 ps (own check at SS: 283.7 ps) | release 016 and own check, a575674 |
-| clock skew, all sinks with SRAMs | 60 ps | 24.9 ps (own check at SS: 25.9 ps) | release 016 and own check, a575674 |
-| noise-floor loop at SS with OCV | no negative slack | +88.4 ps | own check in release 016, a575674 |
-| static IR drop, each rail | 3% | 1.19% (estimate: typical-only SRAM views) | release 016, a575674 |
-| SLVT share of cells | 35% | 5.5% | own check in release 016, a575674 |
-| die area | 42,215 um2 (frozen outline) | 42,214 um2, 250.56 x 168.48 um | release 016, a575674 |
-| utilization | 65% at the floorplan | 62.8% at the floorplan, 65.5% routed | flow and release 016, a575674 |
-| cells | about 84,000 planned | 66,880 synthesized, 79,970 placed with buffers and tree | release 016, a575674 |
-| router violations, DRC, LVS | none | 0, pass, pass | release 016, a575674 |
-| scan | 16 chains within one | 954 and 953 flops, every chain shifts | own check in release 016, a575674 |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | release 016, a575674 |
-| coverage, lines / branches | 90% / 90% | 99.5% / 98.5% | release 016, a575674 |
-| hand-off views | equal to a rebuild | LEF and three Liberty models equal; stand-alone constraints within 13.0 ps of sign-off's port slacks (tolerance 14.2 ps) | release 016 and `make handoff`, a575674 |
+| core_clk period | 0.709 ns | setup slack +39.8 ps, all modes and corners | +38.9 ps |
+| hold | no negative slack | +11.7 ps at FF | +11.7 ps at FF |
+| RS symbol, last pilot to last estimate | 17,000 cycles | 12,358 cycles (bench `test=workload`) | 12,358 cycles, also with KEEP_ALL = 1 (run `keep_taps`) |
+| bubbles inside a sweep | 0 | 0 | 0 |
+| clock insertion delay | 380 ps | 257.2 ps (own check at SS: 283.7 ps) | 257.7 ps (own check at SS: 284.7 ps) |
+| clock skew, all sinks with SRAMs | 60 ps | 24.9 ps (own check at SS: 25.9 ps) | 25.3 ps (own check at SS: 26.6 ps) |
+| clock slew | 60 ps | 22.9 ps | 26.1 ps |
+| noise-floor loop at SS with OCV | no negative slack | +88.4 ps | +88.4 ps |
+| static IR drop, each rail | 3% | 1.19% (estimate: typical-only SRAM views) | 1.19% (estimate) |
+| SLVT share of cells | 35% | 5.5% | 5.5% |
+| die area | 42,215 um2 (frozen outline) | 42,214 um2, 250.56 x 168.48 um | unchanged |
+| utilization | 65% at the floorplan | 62.8% at the floorplan, 65.5% routed | 65.6% routed |
+| cells | about 84,000 planned | 66,880 synthesized, 79,970 placed | 66,969 synthesized, 80,175 placed |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
+| scan | 16 chains within one | 954 and 953 flops, every chain shifts | 957 and 956 flops, every chain shifts |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| coverage, lines / branches | 90% / 90% | 99.5% / 98.5% | 99.5% / 98.5% |
+| hand-off views | equal to a rebuild | LEF and three Liberty models equal; constraints within 13.0 ps of sign-off's port slacks (tolerance 14.2 ps) | LEF equal to release 1.0's; Liberty models of their own in `views/release_1_1/`, equal to a rebuild; constraints within 12.9 ps |
+| ECO cells added | twice the changed cones' 364 cells (728) | - | 238 |
+| ECO start cells moved | 0 | - | 0 (33 removed, 0 resized, each named in the frozen table) |
+| ECO nets rerouted | 1,000 (trial: 819) | - | 495 |
 
+The three ECO goals are the release 1.1 configuration's own, derived in run record 017.
 `chest` is one flat level, so flat timing across a hierarchy does not apply.
 
-Closed in this round of closure work: the outline is fixed in the flow settings and the
+Closed for release 1.1: the function (DENOISE.KEEP_ALL, TAPS_KEPT) as patches of the
+released RTL, model, bench and cases; the ECO stage on the routed database, with its cone
+proofs, sweep, locked placement, reroute, repair by new cells, traced scan chains and new
+registers on their units' clock leaves; the ECO's own sign-off configuration with its frozen
+table and goals; its views; and the new bench run `keep_taps`. The ECO first placed its new
+registers beside their logic; setup fell to +28.3 ps and clock slew rose to 49.5 ps. Placed
+beside the register whose leaf they join, they cost 0.9 ps (record 017).
+
+Closed in the closure of release 1.0: the outline is fixed in the flow settings and the
 floorplan stops rather than move it (record 011); the hold target comes from the measured gap
 between the flow's and sign-off's FF hold slack (record 012); the clock tree keeps the unit
 clock gates beside their registers and the SRAM clocks inside the register window (record
@@ -65,6 +88,17 @@ with sign-off, and the views are committed and checked at every sign-off.
 
 Open points and weaknesses:
 
+- Release 1.1: the patch reuses routed nets, which rests on the ECO stage's cone proofs and
+  on the sign-off's equivalence proof in functional mode; shift mode is checked by the scan
+  shift simulation only.
+- Release 1.1: in a second mutant draw (not the sign-off's), the mutant on the load condition
+  of the denoiser's KEEP_ALL copy survives; no legal input was found to reach it, an argument
+  from the documents, not a proof, and no test was added.
+- Release 1.1: the bench checks the TAPS_KEPT update bound to within one register access
+  (about 210 cycles), and no run puts a first pilot in the cycle of a COMMIT copy.
+- Release 1.1: the scan chains changed length and chains 0 to 6 now invert, so test
+  patterns must be made again; the Liberty models differ from release 1.0's, and the
+  difference per arc was not tabled.
 - Power (121.8 mW, of which 107 mW is charged to the SRAMs) and IR drop rest on the SRAMs'
   typical-only views and the specification's macro power, so they are estimates. The figure
   counts the SRAMs twice (their Liberty views and the specification's 52 mW); the integration
@@ -102,7 +136,19 @@ every result and is not committed.
 | `make worst-paths` | the worst setup and hold endpoints by class, on sign-off's parasitics |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and stand-alone constraints, with their checks |
 | `make handoff-report` | the models' port timing against sign-off's, and the power by part |
-| `make signoff` | layout from the sources, the views, the whole sign-off, the own checks and the hand-off |
+| `make signoff` | release 1.0: layout from the sources, the views, the whole sign-off, the own checks and the hand-off; then the same for release 1.1 (`make signoff-eco`) |
+| `make eco-src` | release 1.1's sources: the patches in `eco/` applied to a copy in `build/eco/src` |
+| `make eco-test` | the patched model's self-checks and every bench run, release 1.0's and `keep_taps`, on the patched RTL (part of `make test`) |
+| `make eco` | synthesis of the patched copy and the ECO stage on release 1.0's final database, to GDS |
+| `make eco-function` | the sign-off function groups of release 1.1 |
+| `make ci-eco` | the ECO stage with its gates and the equivalence of its routed netlist with the patched RTL |
+| `make eco-checks`, `make eco-handoff` | the own checks and the hand-off views on the ECO layout |
+| `make eco-views-commit`, `make eco-frozen-commit` | copy the ECO's timing models to `views/release_1_1/` and its frozen table to `signoff/` |
+
+A release is signed off with `signoff run signoff/chest.toml --release` (release 1.0, from
+its commit) or `signoff run signoff/chest_eco.toml --release` (release 1.1) after `make
+signoff`; `doc/release.rst` gives the steps.
 
 The test command is `make test`. CI (`.ci/run`) runs it, the sign-off function groups with
-coverage and mutants, and the full-size flow through detailed routing and the ECO stage.
+coverage and mutants of both releases, the full-size flow through detailed routing and the
+ECO stage of release 1.0, and release 1.1's ECO stage with its equivalence proof.

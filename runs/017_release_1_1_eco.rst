@@ -263,3 +263,27 @@ Failed or unchecked
   (about 210 cycles). A first pilot in the cycle of a COMMIT copy was not hit.
 - The three Liberty models of release 1.1 are committed apart; the difference per arc
   against release 1.0's was not tabled, only the count of differing entries above.
+
+Release run
+-----------
+
+On the checkout of commit 9dcd4d6 (the release 1.1 commit; its design, scripts and
+configurations equal 7e4570c's) with the locked limits beside it and the working build of
+the runs above, ``signoff run signoff/chest_eco.toml --release -j 7 --out
+build/signoff/release_1_1`` gave::
+
+   PASS  frozen       7 of 7 items passed, 370 s
+   PASS  equiv        6 of 6 items passed, 401 s
+   PASS  gatesim      24 of 24 items passed, 1823 s
+   PASS  rtl          6 of 6 items passed, 1834 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS chest_eco: 31 passed; not applicable: antenna, levels, faults
+
+with the figures of the table above (setup +38.9 ps, hold +11.7 ps, 238 cells added). The
+release bars found nothing open. ``.ci/run`` passed in a clean clone of 9dcd4d6 with an empty
+HOME in 19 min 48 s, the ECO stage and its equivalence proof included.
+
+Not yet done when this record was written: the same release run on a fresh clone of 9dcd4d6
+with an empty build folder. That run (``make signoff``, then ``--release`` on
+``signoff/chest_eco.toml``) had rebuilt release 1.0, signed it off (SIGNOFF PASS, 30 checks)
+passed its own checks and the hand-off view check; its ECO part was still running.

@@ -26,12 +26,14 @@ Two releases stand, both signed off (`doc/release.rst`):
 - **Release 1.0**, commit a575674: the block as first signed off. From a clean checkout of it
   with the locked limits beside it, `make signoff` and `signoff run signoff/chest.toml
   --release` gave SIGNOFF PASS with nothing pending (run record 016).
-- **Release 1.1**, the commit that brought this README to release 1.1 (the first whose status
-  names it): DENOISE.KEEP_ALL and TAPS_KEPT, built as an ECO on release 1.0's routed layout
-  with release 1.0's outline, pins, pin order, LEF and start-cell placement unchanged. Its
-  configuration `signoff/chest_eco.toml` gave SIGNOFF PASS on commit 7e4570c with every own
-  check and the hand-off checks passing (run record 017). The release run from a clean
-  checkout is at the end of run record 017.
+- **Release 1.1**, commit 9dcd4d6: DENOISE.KEEP_ALL and TAPS_KEPT, built as an ECO on release
+  1.0's routed layout with release 1.0's outline, pins, pin order, LEF and start-cell
+  placement unchanged. Its configuration `signoff/chest_eco.toml` gave SIGNOFF PASS on commit
+  7e4570c with every own check and the hand-off checks passing, and `signoff run
+  signoff/chest_eco.toml --release` gave SIGNOFF PASS with nothing open on the checkout of
+  9dcd4d6 with that build (run record 017). Open: that release run repeated from an empty
+  build folder; a fresh clone had rebuilt and signed off release 1.0 and was building the
+  ECO when this status was written.
 
 `make signoff` rebuilds release 1.0, signs it off, then builds the ECO on its final database
 and signs that off with its own configuration. No sign-off item is pending.
@@ -151,4 +153,5 @@ signoff`; `doc/release.rst` gives the steps.
 
 The test command is `make test`. CI (`.ci/run`) runs it, the sign-off function groups with
 coverage and mutants of both releases, the full-size flow through detailed routing and the
-ECO stage of release 1.0, and release 1.1's ECO stage with its equivalence proof.
+ECO stage of release 1.0, and release 1.1's ECO stage with its equivalence proof. On commit
+9dcd4d6 it passed in a clean clone with an empty HOME in 20 minutes (run record 017).

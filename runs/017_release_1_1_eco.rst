@@ -283,7 +283,10 @@ with the figures of the table above (setup +38.9 ps, hold +11.7 ps, 238 cells ad
 release bars found nothing open. ``.ci/run`` passed in a clean clone of 9dcd4d6 with an empty
 HOME in 19 min 48 s, the ECO stage and its equivalence proof included.
 
-Not yet done when this record was written: the same release run on a fresh clone of 9dcd4d6
-with an empty build folder. That run (``make signoff``, then ``--release`` on
-``signoff/chest_eco.toml``) had rebuilt release 1.0, signed it off (SIGNOFF PASS, 30 checks)
-passed its own checks and the hand-off view check; its ECO part was still running.
+From a fresh clone of 9dcd4d6 beside the locked limits, with an empty build folder,
+``make signoff`` ended with status 0: SIGNOFF PASS for ``chest`` (30 checks) and for
+``chest_eco`` (31 checks, ``record`` 17 of 17 against the committed figures), every own check
+passing on both layouts (hold gap +1.2 and +1.7 ps, every scan chain shifting), and both
+hand-off view checks passing. ``signoff run signoff/chest_eco.toml --release -j 7 --out
+build/signoff/release_1_1_b`` then gave SIGNOFF PASS (31 checks, nothing open) with setup
++38.9 ps and hold +11.7 ps, the figures above.

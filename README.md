@@ -30,10 +30,9 @@ Two releases stand, both signed off (`doc/release.rst`):
   1.0's routed layout with release 1.0's outline, pins, pin order, LEF and start-cell
   placement unchanged. Its configuration `signoff/chest_eco.toml` gave SIGNOFF PASS on commit
   7e4570c with every own check and the hand-off checks passing, and `signoff run
-  signoff/chest_eco.toml --release` gave SIGNOFF PASS with nothing open on the checkout of
-  9dcd4d6 with that build (run record 017). Open: that release run repeated from an empty
-  build folder; a fresh clone had rebuilt and signed off release 1.0 and was building the
-  ECO when this status was written.
+  signoff/chest_eco.toml --release` gave SIGNOFF PASS with nothing open, both on that build
+  and from a fresh clone of 9dcd4d6 with an empty build folder after `make signoff` there
+  (run record 017).
 
 `make signoff` rebuilds release 1.0, signs it off, then builds the ECO on its final database
 and signs that off with its own configuration. No sign-off item is pending.

@@ -9,10 +9,14 @@ RTL := rtl/chest_pkg.sv $(filter-out rtl/chest_pkg.sv,$(sort $(wildcard rtl/*.sv
 endif
 SDC_FUNC := constraints/chest_func.sdc
 SDC_SHIFT := constraints/chest_shift.sdc
-SDC := $(SDC_FUNC) $(SDC_SHIFT) constraints/chest_crossings.tcl
+SDC_CROSSINGS := constraints/chest_crossings.tcl
+SDC := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CROSSINGS)
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+# A grade's settings file joins every stage's inputs; release 1.0's stages read none.
+FLOW_GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_GRADE_SETTINGS)
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_PLACE := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 FLOW_CTS := $(FLOW_COMMON) flow/cts.tcl flow/report.tcl
@@ -159,8 +163,9 @@ signoff-function:
 check-flow: $(BUILD)/$(FINAL).odb
 	python3 tools/check_flow.py --build $(BUILD) --stage $(FINAL) --pending signoff/pending
 
+EARLY_OUT ?= build/signoff/early
 early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out $(EARLY_OUT)
 
 ci-flow: gds check-flow check-floorplan early equiv
 
@@ -171,6 +176,7 @@ signoff: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	$(MAKE) checks
 	$(MAKE) handoff
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-grade
 
 # RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED LAYOUT
 # The patches in eco/ apply to a copy of the released sources, which stay as they are. The copy is made again
@@ -257,7 +263,7 @@ ECO_VIEWS_DIR := views/release_1_1
 eco-views-commit: eco-views
 	@mkdir -p $(ECO_VIEWS_DIR)
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/handoff/$(DESIGN)_$(corner).lib) $(ECO_VIEWS_DIR)/
-	@! grep -l -i 'laypnr\|generated-by' $(ECO_VIEWS_DIR)/*.lib || { echo "$(ECO_VIEWS_DIR): a tool stamp is left"; exit 1; }
+	@$(call check_view_stamps,$(ECO_VIEWS_DIR)/*.lib)
 
 eco-checks:
 	@$(ECO_SUBMAKE) checks
@@ -283,3 +289,63 @@ signoff-eco: eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)_eco
 	$(MAKE) eco-checks
 	$(MAKE) eco-handoff
+
+# RELEASE 1.2: THE 1.6 GHZ GRADE
+# Release 1.1's sources, as make eco-src writes them, implemented again at the grade's period in release 1.0's
+# outline and pins. Its settings file names the period file and the constraints; its flow, checks and views run in
+# sub-makes on its own folder, and its layout stages read the settings after release 1.0's.
+GRADE_SETTINGS := flow/settings_1600.tcl
+GRADE_BUILD := build/$(DESIGN)_1600
+GRADE_PERIOD_FILE := constraints/$(DESIGN)_1600_period.tcl
+grade_value = $(shell sed -n 's/^set $(1) \([^ ;]*\).*/\1/p' $(2))
+GRADE_SDC_FUNC := $(call grade_value,sdc_func,$(GRADE_SETTINGS))
+GRADE_SDC_SHIFT := $(call grade_value,sdc_shift,$(GRADE_SETTINGS))
+GRADE_CROSSINGS := $(call grade_value,flow_crossings,$(GRADE_SETTINGS)) $(GRADE_PERIOD_FILE)
+GRADE_PERIOD_NS := $(shell awk '/^set core_clk_period /{print $$3 / 1000}' $(GRADE_PERIOD_FILE))
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1600.toml
+GRADE_SIGNOFF := build/signoff/$(DESIGN)_1600
+GRADE_VIEWS_DIR := views/release_1_2
+GRADE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(ECO_RTL)" FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) \
+    SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_CROSSINGS="$(GRADE_CROSSINGS)" \
+    SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EARLY_OUT=$(GRADE_SIGNOFF)_early HANDOFF_SIGNOFF=$(GRADE_SIGNOFF) \
+    CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF) SIM_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+.PHONY: grade-src grade-check-flow grade-views grade-views-commit grade-checks grade-handoff grade-function ci-grade \
+    signoff-grade
+
+grade-src: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_PERIOD_FILE) $(GRADE_SETTINGS) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(ECO_DESIGN) --period-file $(GRADE_PERIOD_FILE) --sdc $(GRADE_SDC_FUNC) \
+	    --out $@
+
+# Any target of the flow, checks or views on the grade's folder: make grade-route, grade-checks, grade-worst-paths.
+grade-%: $(GRADE_DESIGN)
+	@$(GRADE_SUBMAKE) $*
+
+grade-check-flow: $(GRADE_DESIGN)
+	@$(GRADE_SUBMAKE) $(GRADE_BUILD)/$(FINAL).odb
+	python3 tools/check_flow.py --build $(GRADE_BUILD) --stage $(FINAL) --pending signoff/pending
+
+grade-views: $(GRADE_DESIGN)
+	@$(GRADE_SUBMAKE) gds $(addprefix $(GRADE_BUILD)/handoff/,$(HANDOFF_COMMITTED))
+
+# The grade's timing models, as built; its LEF is release 1.0's and stays in views/.
+grade-views-commit: grade-views
+	@mkdir -p $(GRADE_VIEWS_DIR)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_BUILD)/handoff/$(DESIGN)_$(corner).lib) $(GRADE_VIEWS_DIR)/
+	@$(call check_view_stamps,$(GRADE_VIEWS_DIR)/*.lib)
+
+grade-function: $(GRADE_DESIGN)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_SIGNOFF)_function
+
+# Landing: the grade's layout with its gates, the early sign-off, the floorplan check and the routed netlist's proof.
+ci-grade: grade-check-flow grade-check-floorplan grade-early grade-equiv
+
+# The grade's sign-off, own checks and hand-off, on its own folder and after the releases'.
+signoff-grade: grade-views
+	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF)
+	@$(GRADE_SUBMAKE) checks
+	@$(GRADE_SUBMAKE) handoff

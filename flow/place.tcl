@@ -8,7 +8,7 @@ global_placement -density $place_density -overflow 0.3 -random_seed $::env(FLOW_
 
 source flow/scan_stitch.tcl
 # The lockup latch's exception needs the latch.
-source constraints/chest_crossings.tcl
+source $flow_crossings
 
 # PORT BUFFERS
 # Ports under case analysis get theirs by hand.

@@ -1,4 +1,11 @@
 source flow/settings.tcl
+# Placement reads the crossing bounds again once the lockup latch exists.
+set flow_crossings constraints/chest_crossings.tcl
+# A grade's settings come after the release's and change only what they name; make passes their file for the grade's
+# build alone.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 set build $::env(FLOW_BUILD)
 set stage $::env(FLOW_STAGE)
 set platform $::env(FLOW_PLATFORM)

@@ -86,7 +86,7 @@ $(HANDOFF_GATE_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/handoff_gate_v
 # and a plain sta session that reads the netlist, the SPEF and that SDC alone.
 define handoff_mode_corner
 $(HANDOFF_DIR)/work/$(1)_$(2)_reference.tsv: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN)_$(2).spef $(HANDOFF_SDC_$(1)) \
-    constraints/chest_crossings.tcl flow/handoff_reference.tcl $(HANDOFF_GATE_VIEWS)
+    $(SDC_CROSSINGS) flow/handoff_reference.tcl $(HANDOFF_GATE_VIEWS)
 	@echo "hand-off reference pins $(1) $(2)"
 	@DESIGN=$(DESIGN) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$(2).spef HANDOFF_SDC=$(HANDOFF_SDC_$(1)) \
@@ -96,7 +96,7 @@ $(HANDOFF_DIR)/work/$(1)_$(2)_reference.tsv: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DES
 	@grep -h '^FLOW' $(HANDOFF_DIR)/logs/reference_$(1)_$(2).log
 
 $(HANDOFF_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF_DIR)/work/$(1)_$(2)_reference.tsv scripts/write_handoff_sdc.py \
-    $(HANDOFF_SDC_$(1)) constraints/chest_crossings.tcl
+    $(HANDOFF_SDC_$(1)) $(SDC_CROSSINGS)
 	python3 scripts/write_handoff_sdc.py --sdc $(HANDOFF_SDC_$(1)) --references $$< --mode $(1) --corner $(2) \
 	    --layout $(FINAL) --out $$@
 
@@ -124,7 +124,7 @@ handoff-check-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 # The sign-off's port figures need its own reference pins, so these sessions read its parasitics.
 define handoff_signoff_reference
 $(HANDOFF_DIR)/work/signoff_func_$(1)_reference.tsv: $(HANDOFF_DEF) $(HANDOFF_SIGNOFF)/parasitics/$(call uppercase,$(1)).spef \
-    $(SDC_FUNC) constraints/chest_crossings.tcl flow/handoff_reference.tcl $(HANDOFF_GATE_VIEWS)
+    $(SDC_FUNC) $(SDC_CROSSINGS) flow/handoff_reference.tcl $(HANDOFF_GATE_VIEWS)
 	@echo "sign-off reference pins func $(1)"
 	@DESIGN=$(DESIGN) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_MODE=func HANDOFF_CORNER=$(1) \
 	HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(call uppercase,$(1)).spef HANDOFF_SDC=$(SDC_FUNC) \
@@ -153,9 +153,12 @@ handoff-report: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(c
 	    > $(HANDOFF_DIR)/power.txt; status=$$?; cat $(HANDOFF_DIR)/power.txt; exit $$status
 
 # COMMITTED VIEWS
+# A committed view must carry no stamp of the tool that wrote it; $(1) lists the views.
+check_view_stamps = ! grep -l -i 'laypnr\|generated-by' $(1) || { echo "$(1): a tool stamp is left"; exit 1; }
+
 # The abstract and the timing models that the top level reads, copied as built.
 HANDOFF_COMMITTED := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
 handoff-commit: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	@mkdir -p views
 	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/
-	@! grep -l -i 'laypnr\|generated-by' $(addprefix views/,$(HANDOFF_COMMITTED)) || { echo "views: a tool stamp is left"; exit 1; }
+	@$(call check_view_stamps,$(addprefix views/,$(HANDOFF_COMMITTED)))

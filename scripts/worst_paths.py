@@ -319,6 +319,13 @@ def main():
             rows.append([f"{check}, {mode}, {corner}", f"{slack:.2f}", f"{theirs:.2f}", f"{difference:+.2f}"])
         parts.insert(0, table("Worst slack against the sign-off", ["check", "this script (ps)", "sign-off (ps)",
                                                                    "difference (ps)"], rows))
+        # Tables timed with another clock or parasitics than the sign-off's are worthless, so a gap over the
+        # record's tolerance (2% of the period) stops here.
+        tolerance = 0.02 * 1000 * figures["period_ns"]
+        apart = [row[0] for row in rows if abs(float(row[3])) > tolerance]
+        if apart:
+            arguments.out.write_text("\n".join(parts))
+            sys.exit(f"worst_paths: {', '.join(apart)} differ from the sign-off by more than {tolerance:.1f} ps")
 
     text = "\n".join(parts)
     arguments.out.write_text(text)

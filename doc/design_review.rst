@@ -237,3 +237,79 @@ checks on the ECO layout.
        cells change only by a threshold swap in place.
      - ``frozen`` and ``goals`` of the ECO's sign-off
      - passes
+
+
+Release 1.2 plan
+================
+
+The plan of the 1.6 GHz grade (release 1.1's function implemented again at
+a 0.625 ns core clock in release 1.0's outline and pins) was read the same
+way before it was built, and gave cases S1 to S4. Each fix is in the plan
+that was then built. The status is that of the grade's whole sign-off and
+of the project's own checks and hand-off checks on the grade's layout (run
+records "1.6 GHz grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - S1
+     - The period stands as a literal 709 in the functional constraints,
+       the crossing bounds, the scan ports' delays, the reset bound and the
+       design description. A grade that edits only the clock keeps
+       709 ps bounds on the synchronizers and the resets, and a bench run
+       at the old period.
+     - high
+     - The grade has its own constraint files for both modes and its own
+       crossing file. The period is set once, in its own file, and every
+       bound that equals or follows from it is derived there (scan ports
+       250 ps, reset and synchronizer bounds 625 ps). The design
+       description is written by make from release 1.1's with the grade's
+       period, which the bench takes. Release 1.0's constraint files are
+       unchanged.
+     - ``sdc``, ``constrained``, ``exceptions`` and ``bench`` of the
+       grade's sign-off; stand-alone constraints of the hand-off
+     - passes
+   * - S2
+     - The stand-alone constraint check allows 2% of the period, 12.5 ps at
+       0.625 ns, while extraction alone put release 1.0's stand-alone
+       constraints 13.0 ps from sign-off on the long ``scan_in`` nets.
+       Widening the tolerance would hide a real constraint error of the
+       same size.
+     - medium
+     - The tolerance stays at 2% of the period. The cause, the hand-off's
+       own extraction, is removed for the grade (see the hand-off run
+       record).
+     - ``handoff-check-sdc`` on the grade
+     - see record
+   * - S3
+     - The recursion's report timed only cells inside the noise-floor unit
+       and named the self-loop as its worst path. The paths into the level
+       registers and ``keep`` from the shift select, the registered x and
+       the enable have no common-clock credit of the loop's size, and at
+       0.625 ns they were expected to fail first.
+     - high
+     - The report covers every path that ends at the 28 level registers
+       and at ``keep``, from any start, with the skew over all their launch
+       and capture registers. Release 1.0's and 1.1's figures are corrected
+       from a run of the corrected report on each layout.
+     - ``report-noise-floor`` on all three layouts (run record 018)
+     - passes
+   * - S4
+     - The outline is frozen. A grade that closes timing by upsizing and
+       buffering grows cell area, and the floorplan would stop above 65%
+       only after the flow had been set up.
+     - medium
+     - The trial synthesis at 0.625 ns came first. It gave release 1.1's
+       cell area, so the grade keeps the 65% stop and the placement
+       density, with their derivation from the trial's routed density,
+       hold buffers included, in the grade's settings. Setup is met by
+       threshold swaps, which add no area.
+     - floorplan stop, ``check-floorplan``, ``check-slvt`` on the grade
+     - passes

@@ -1018,6 +1018,63 @@ configuration of its own with the same limits. Run record "Release 1.1:
 functional ECO on the release layout" gives the method, the goals and the
 figures.
 
+Release 1.2: 1.6 GHz grade
+--------------------------
+
+Release 1.2 is release 1.1's function implemented again with ``core_clk``
+at 0.625 ns, as a drop-in for release 1.0 and 1.1: the same die, pins, pin
+order and LEF. It is a new implementation from release 1.1's sources
+(synthesis at the new period, floorplan, placement, scan, clock tree,
+routing and the ECO stage on the routed database), not an ECO. Every limit
+holds as above except the core clock's period, and the SRAM power for IR
+analysis scales with the access rate (3.4 mW per 256x64 and 5.7 mW per
+256x128).
+
+The grade has its own constraint files for both modes. The period is set
+once, and every bound that equals or follows from it is derived there.
+Release 1.0's constraint files are unchanged, and each build picks its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - release 1.0 and 1.1
+     - grade
+     - reason
+   * - ``core_clk`` period in ``func``
+     - 709 ps
+     - 625 ps
+     - the grade's clock
+   * - scan ports' functional delays
+     - 283.6 ps
+     - 250 ps
+     - 40% of the period, the same share as in shift
+   * - reset ports to their clears and output gates
+     - 709 ps
+     - 625 ps
+     - one ``core_clk`` period, so an assertion takes hold within a cycle
+   * - request and done levels to their synchronizers
+     - 709 ps
+     - 625 ps
+     - one ``core_clk`` period keeps the synchronizer's resolution time
+   * - lockup latch of chain 15 to ``core_clk`` (shift)
+     - 709 ps
+     - 625 ps
+     - one functional period only keeps the wire short
+   * - held command and read data
+     - 5 ns
+     - 5 ns
+     - follow the ``cfg_clk`` period, which the grade keeps
+
+The port budgets shrink with the period. A core input leaves
+625 - 280 - 21 = 324 ps to the first register's setup, and a core output
+has 625 - 355 - 21 = 249 ps from its register's clock pin. The noise-floor
+loop keeps the common-clock credit of its own registers, but the paths
+into the level registers and ``keep`` from the shift select, the
+registered x and the enable have none. The recursion's report covers
+every path that ends at those 29 registers, from any start. Run records
+"1.6 GHz grade" give the trial synthesis, the layouts and the figures.
+
 Test inputs
 -----------
 

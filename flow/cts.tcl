@@ -32,7 +32,11 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+    lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 
 # Port budgets follow the built tree.
 set ::clock_tree_built 1

@@ -7,3 +7,29 @@ source constraints/chest_1600_period.tcl
 set sdc_func constraints/chest_1600_func.sdc
 set sdc_shift constraints/chest_1600_shift.sdc
 set flow_crossings constraints/chest_1600_crossings.tcl
+
+# UTILIZATION AND DENSITY
+# Synthesis at 625 ps gave release 1.1's cell area (10,775 um2, 62.6% of the frozen core at the floorplan with the
+# scan twins), because setup is won by threshold swaps, which add no area. The trial layout grew 3.0 points from
+# there to 65.6% routed: 1.3 points of hold buffers (8,210 cells), 0.9 of tree and repair buffers and 0.6 of sizing.
+# The stop stays at 65%, which leaves 8% more cell area than the trial and carries about 68% routed at that growth.
+set max_utilization 0.65
+# Bins fill to 68% at placement and reach about 72% once the tree, repair and hold buffers are in (5.5% more cell
+# area in the trial), the same as in release 1.0, whose layout routed without a violation.
+set place_density 0.68
+
+# THRESHOLD VOLTAGE AND SIZING
+# Synthesis maps to LVT and SLVT as in release 1.0, and every repair may swap to SLVT; the trial ended at 12.5% SLVT
+# against the 35% cap, so neither list changes.
+
+# HOLD
+# On the first grade layout the flow read up to 7.7 ps more FF hold slack than sign-off on sign-off's worst 100
+# endpoints, against 2.5 ps on release 1.0. Both outliers are port inputs (scan_in[7], pilot_symbol[5]): the
+# flow's reference clock arrives 3 to 5 ps later than sign-off's at FF, and the input nets extract 0.8 fF heavier.
+set hold_flow_gap 8.0          ;# ps
+set hold_margin [expr {$hold_signoff_margin + $hold_flow_gap}]
+
+# CLOCK TREE
+# On the first grade layout the trunk nets of the core root and of the denoiser's gate ran up to 90 um between
+# tree buffers, and 17 buffer inputs reached 61 to 65 ps of slew at SS against the 60 ps limit (registers 34 ps).
+set clock_buffer_distance 75   ;# um between two cells of the tree

@@ -6,8 +6,8 @@ import sys
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
-def read_masters(path):
-    masters = []
+def read_components(path):
+    components = []
     declared = None
     inside = False
     with open(path) as handle:
@@ -25,16 +25,20 @@ def read_masters(path):
                 fields = text.split()
                 if len(fields) < 3:
                     raise ValueError(f"{path}:{number}: unparsed component line: {text}")
-                masters.append(fields[2])
+                components.append((fields[1].replace("\\", ""), fields[2]))
             elif not (text.startswith("+") or text == ";" or text == ""):
                 raise ValueError(f"{path}:{number}: unparsed component line: {text}")
     if declared is None:
         raise ValueError(f"{path}: no COMPONENTS section")
     if not inside or text != "END COMPONENTS":
         raise ValueError(f"{path}: COMPONENTS section not closed")
-    if len(masters) != declared:
-        raise ValueError(f"{path}: {len(masters)} components read, {declared} declared")
-    return masters
+    if len(components) != declared:
+        raise ValueError(f"{path}: {len(components)} components read, {declared} declared")
+    return components
+
+
+def is_standard_cell(master):
+    return "_ASAP7_75t_" in master and not PHYSICAL.match(master)
 
 
 def main():
@@ -44,12 +48,12 @@ def main():
     args = parser.parse_args()
 
     try:
-        masters = read_masters(args.def_path)
+        masters = [master for _, master in read_components(args.def_path)]
     except (OSError, ValueError) as error:
         print(f"check_slvt: FAIL ({error})")
         return 1
 
-    cells = [master for master in masters if "_ASAP7_75t_" in master and not PHYSICAL.match(master)]
+    cells = [master for master in masters if is_standard_cell(master)]
     others = sorted({master for master in masters if "_ASAP7_75t_" not in master})
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     lvt = sum(1 for master in cells if master.endswith("_L"))

@@ -48,7 +48,10 @@ ADDED = [
     ("port buffers", r"(input|output)\d+$|scan_mode_port_buffer"),
     ("scan lockup latch", r"scan_lockup_\d+$"),
     ("restructured logic", r"remap\d+$"),
+    ("ECO patch logic", r"eco_cell_\d+$"),
 ]
+# Added logic that stays with the unit it serves.
+IN_UNIT = ("restructured logic", "ECO patch logic")
 PHYSICAL = r"(FILLER|DECAP|TAPCELL)"
 CLOCK_GATE = r"ICG"
 SHARED = "shared between units"
@@ -260,6 +263,10 @@ def main():
     for cell, master in layout.masters.items():
         if cell in kept or re.match(PHYSICAL, master):
             continue
+        # Registers that a functional ECO adds carry their RTL names.
+        if unit_of(cell) and cell not in synthesized.masters and re.match(r"(SDF|DFF)", master):
+            kept[cell] = unit_of(cell)
+            continue
         kind = next((label for label, pattern in ADDED if re.match(pattern, cell)), None)
         if kind is None and master.startswith("TIE"):
             kind = "tie cells"
@@ -279,9 +286,9 @@ def main():
 
     synthesized_counts = tally(synthesized, synthesized_units)
     # Restructured logic stays with its unit; the buffers, tree and ties are rows of their own.
-    layout_counts = tally(layout, layout_units, skip={cell for cell, kind in added.items() if kind != "restructured logic"})
-    added_counts = Counter(kind for kind in added.values() if kind != "restructured logic")
-    restructured = Counter(layout_units[cell] for cell, kind in added.items() if kind == "restructured logic")
+    layout_counts = tally(layout, layout_units, skip={cell for cell, kind in added.items() if kind not in IN_UNIT})
+    added_counts = Counter(kind for kind in added.values() if kind not in IN_UNIT)
+    restructured = Counter(layout_units[cell] for cell, kind in added.items() if kind in IN_UNIT)
     dropped = Counter(synthesized_units[cell] for cell in synthesized.masters
                       if cell not in layout.masters and cell not in macros)
 
@@ -308,6 +315,31 @@ def main():
     buffered = {cell for cell, kind in added.items() if kind in ("hold buffers", "repair buffers")}
     reach = Counter(layout.endpoints(cell, buffered.__contains__) for cell, kind in added.items() if kind == "hold buffers")
     print(f"hold buffers, by the inputs they lead to: {dict(reach.most_common())}")
+
+    # SLVT BY UNIT
+    # Every placed cell counts with the unit it serves, buffers and hold cells included; clock gates and the clock
+    # tree are rows of their own.
+    placed = Counter()
+    slvt = Counter()
+    for cell, master in layout.masters.items():
+        if cell in macros or re.match(PHYSICAL, master):
+            continue
+        if re.match(CLOCK_GATE, master):
+            unit = "clock gates"
+        elif added.get(cell) == "clock tree buffers":
+            unit = "clock tree"
+        else:
+            unit = layout_units.get(cell)
+            if unit is None:
+                sys.exit(f"count_units: layout cell {cell} ({master}) has no unit")
+        placed[unit] += 1
+        if master.endswith("_SL"):
+            slvt[unit] += 1
+    print(f"{'SLVT by unit':44s} {'cells':>8s} {'SLVT':>12s} {'share':>8s}")
+    for unit, cells in sorted(placed.items(), key=lambda item: -item[1]):
+        print(f"  {unit:42s} {cells:8d} {slvt[unit]:12d} {100.0 * slvt[unit] / cells:7.1f}%")
+    total_placed = sum(placed.values())
+    print(f"{'SLVT total':44s} {total_placed:8d} {sum(slvt.values()):12d} {100.0 * sum(slvt.values()) / total_placed:7.1f}%")
 
     known = {label for label, _ in UNITS} | {"clock gates", SHARED}
     stray = [unit for unit in list(synthesized_counts) + list(layout_counts) if unit not in known]

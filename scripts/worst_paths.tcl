@@ -7,7 +7,7 @@ set status [catch {
     set per_unit $::env(PATHS_PER_UNIT)
     set side [dict get {SS max FF min} $corner]
     set spef $::env(PATHS_PARASITICS)/$corner.spef
-    set sdc constraints/chest_$mode.sdc
+    set sdc $::env(PATHS_SDC_[string toupper $mode])
     foreach path [list $::env(PATHS_DEF) $spef $sdc] {
         if {![file readable $path]} { error "missing input $path" }
     }

@@ -22,12 +22,12 @@ CHECK_OPENROAD = openroad -exit -no_splash -no_init
 check_verdict = if [ $$rc -eq 0 ] && grep -qx "$(2)" $(1); then echo "PASS $(3)"; else \
 	echo "FAIL $(3) (exit $$rc, see $(1))"; exit 1; fi
 
-.PHONY: checks check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor check-hold-gap
+.PHONY: checks check-clock check-clock-slew check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor check-hold-gap
 
 # The floorplan check of the placed layout stays with the flow targets, since its prerequisite can start a build.
 checks:
-	@$(MAKE) --no-print-directory -k check-clock check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor \
-	    check-hold-gap
+	@$(MAKE) --no-print-directory -k check-clock check-clock-slew check-slvt check-floorplan-route check-scan check-reset-x \
+	    report-noise-floor check-hold-gap
 
 # PARASITICS
 $(CHECK_SPEF): $(CHECK_DEF) scripts/check_extract.tcl
@@ -50,6 +50,29 @@ check-clock: $(CHECK_SPEF) scripts/check_clock.tcl scripts/check_load.tcl
 	    rc=$$(cat $(CHECK_DIR)/clock_$$corner.rc); \
 	    ( $(call check_verdict,$(CHECK_DIR)/clock_$$corner.log,check_clock $$corner: PASS,check-clock $$corner) ) || failed=1; \
 	done; exit $$failed
+
+# CLOCK SLEW AT EVERY CLOCK-TREE PIN
+CHECK_CLOCK_MAX_SLEW ?= 60
+
+.PHONY: check-clock-slew
+
+# One session a corner and mode, so that no slew mixes corners; the six run side by side on one thread each.
+check-clock-slew: $(CHECK_SPEF) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CROSSINGS) scripts/check_clock_slew.tcl scripts/check_load.tcl
+	@test -n "$(strip $(CHECK_CORNERS))" || { echo "FAIL check-clock-slew: no corners in CHECK_CORNERS"; exit 1; }
+	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/clock_slew_*.log $(CHECK_DIR)/clock_slew_*.rc
+	@for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+	    ( $(CHECK_ENV) CHECK_SDC=$$sdc CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	      CHECK_CLOCK_MAX_SLEW=$(CHECK_CLOCK_MAX_SLEW) CHECK_THREADS=1 $(CHECK_OPENROAD) \
+	      -log $(CHECK_DIR)/clock_slew_$${corner}_$$mode.log scripts/check_clock_slew.tcl > /dev/null 2>&1; \
+	      echo $$? > $(CHECK_DIR)/clock_slew_$${corner}_$$mode.rc ) & \
+	done; done; wait; \
+	failed=0; for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	    log=$(CHECK_DIR)/clock_slew_$${corner}_$$mode.log; \
+	    grep -h '^clock_slew \|^FAIL \|^check_clock_slew .*: FAIL' $$log; \
+	    rc=$$(cat $(CHECK_DIR)/clock_slew_$${corner}_$$mode.rc); \
+	    ( $(call check_verdict,$$log,check_clock_slew $$corner $$mode: PASS,check-clock-slew $$corner $$mode) ) || failed=1; \
+	done; done; exit $$failed
 
 # THRESHOLD VOLTAGE MIX
 check-slvt: $(CHECK_DEF) scripts/check_slvt.py
@@ -122,7 +145,8 @@ report-noise-floor: $(CHECK_SPEF) scripts/noise_floor_path.tcl scripts/check_loa
 # Sign-off's worst endpoints (CHECK_HOLD_ENDS a path group) are timed again as the ECO stage times them, in laypnr,
 # and the largest excess must stay within hold_flow_gap of the flow settings.
 CHECK_HOLD_DIR = $(CHECK_DIR)/hold_gap
-CHECK_HOLD_GAP = $(shell sed -n 's/^set hold_flow_gap \([0-9.]*\).*/\1/p' flow/settings.tcl)
+# A grade's settings, read after the release's, may set their own allowance.
+CHECK_HOLD_GAP = $(shell sed -n 's/^set hold_flow_gap \([0-9.]*\).*/\1/p' flow/settings.tcl $(FLOW_GRADE_SETTINGS) | tail -n 1)
 
 check-hold-gap: $(CHECK_DEF) scripts/hold_gap.tcl scripts/hold_gap.py
 	@test -s $(CHECK_SIGNOFF)/parasitics/FF.spef || { echo "FAIL check-hold-gap: no sign-off parasitics in $(CHECK_SIGNOFF)"; exit 1; }
@@ -141,3 +165,29 @@ check-hold-gap: $(CHECK_DEF) scripts/hold_gap.tcl scripts/hold_gap.py
 	@python3 scripts/hold_gap.py --reference signoff=$(CHECK_HOLD_DIR)/signoff --compare flow=$(CHECK_HOLD_DIR)/flow \
 	    --show 200 --max-gap $(CHECK_HOLD_GAP) > $(CHECK_HOLD_DIR)/gap.txt 2>&1; rc=$$?; \
 	    tail -5 $(CHECK_HOLD_DIR)/gap.txt; $(call check_verdict,$(CHECK_HOLD_DIR)/gap.txt,hold_gap: PASS.*,check-hold-gap)
+
+# STANDARD-CELL LEAKAGE AND SLVT SHARE BY UNIT
+# One session a corner, as for the clock tree; TT and SS run side by side on one thread each. The table of SLVT
+# cells by unit follows once both have ended.
+LEAKAGE_DIR = $(CHECK_DIR)/leakage
+LEAKAGE_CORNERS := TT SS
+
+.PHONY: report-leakage
+report-leakage: $(CHECK_DEF) scripts/report_leakage.tcl scripts/report_slvt_units.py scripts/check_slvt.py
+	@rm -rf $(LEAKAGE_DIR) && mkdir -p $(LEAKAGE_DIR)
+	@for corner in $(LEAKAGE_CORNERS); do \
+	    ( CHECK_CORNER=$$corner $(CHECK_ENV) CHECK_THREADS=1 $(CHECK_OPENROAD) \
+	      -log $(LEAKAGE_DIR)/leakage_$$corner.log scripts/report_leakage.tcl > /dev/null 2>&1; \
+	      echo $$? > $(LEAKAGE_DIR)/leakage_$$corner.rc ) & \
+	done; wait; \
+	failed=0; for corner in $(LEAKAGE_CORNERS); do \
+	    grep -h '^leakage \|^FAIL \|^report_leakage .*: FAIL' $(LEAKAGE_DIR)/leakage_$$corner.log; \
+	    rc=$$(cat $(LEAKAGE_DIR)/leakage_$$corner.rc); \
+	    ( $(call check_verdict,$(LEAKAGE_DIR)/leakage_$$corner.log,report_leakage $$corner: PASS,report-leakage $$corner) ) \
+	        || failed=1; \
+	done; \
+	python3 scripts/report_slvt_units.py --def $(CHECK_DEF) --out $(LEAKAGE_DIR)/slvt_units.rst \
+	    > $(LEAKAGE_DIR)/slvt_units.log 2>&1; rc=$$?; \
+	cat $(LEAKAGE_DIR)/slvt_units.log; if [ $$rc -eq 0 ]; then cat $(LEAKAGE_DIR)/slvt_units.rst; fi; \
+	( $(call check_verdict,$(LEAKAGE_DIR)/slvt_units.log,report_slvt_units: PASS,SLVT share by unit) ) || failed=1; \
+	exit $$failed

@@ -10,16 +10,17 @@ set flow_crossings constraints/chest_1600_crossings.tcl
 
 # UTILIZATION AND DENSITY
 # Synthesis at 625 ps gave release 1.1's cell area (10,775 um2, 62.6% of the frozen core at the floorplan with the
-# scan twins), because setup is won by threshold swaps, which add no area. The trial layout grew 3.0 points from
-# there to 65.6% routed: 1.3 points of hold buffers (8,210 cells), 0.9 of tree and repair buffers and 0.6 of sizing.
-# The stop stays at 65%, which leaves 8% more cell area than the trial and carries about 68% routed at that growth.
+# scan twins), because setup is won by sizing and threshold swaps, which add little or no area. The grade's layout
+# grew 4.0 points from there to 66.6% routed: 2.0 points of hold buffers (12,697 cells, with the hold allowance
+# below), 1.4 of tree, repair and port buffers and 0.6 of sizing. The stop stays at 65%, which leaves 8% more cell
+# area than the grade's netlist and carries about 69% routed at that growth.
 set max_utilization 0.65
-# Bins fill to 68% at placement and reach about 72% once the tree, repair and hold buffers are in (5.5% more cell
-# area in the trial), the same as in release 1.0, whose layout routed without a violation.
+# Bins fill to 68% at placement and reach about 74% once the tree, repair and hold buffers are in (8.7% more cell
+# area from placement to routing); the grade's layout routed at that without a violation.
 set place_density 0.68
 
 # THRESHOLD VOLTAGE AND SIZING
-# Synthesis maps to LVT and SLVT as in release 1.0, and every repair may swap to SLVT; the trial ended at 12.5% SLVT
+# Synthesis maps to LVT and SLVT as in release 1.0, and every repair may swap to SLVT. The grade ends near 12% SLVT
 # against the 35% cap, so neither list changes.
 
 # HOLD

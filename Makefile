@@ -124,6 +124,7 @@ worst-paths: $(BUILD)/$(FINAL).def scripts/worst_paths.tcl scripts/worst_paths.p
 	@for session in $(PATHS_SESSIONS); do \
 	    ( PATHS_MODE=$${session%_*} PATHS_CORNER=$${session#*_} PATHS_OUT=$(PATHS_DIR)/$$session \
 	      PATHS_PLATFORM=$(PLATFORM_DIR) PATHS_DEF=$(BUILD)/$(FINAL).def PATHS_PARASITICS=$(PATHS_PARASITICS) \
+	      PATHS_SDC_FUNC=$(SDC_FUNC) PATHS_SDC_SHIFT=$(SDC_SHIFT) \
 	      PATHS_COUNT=$$(( $(PATHS_COUNT) * 2 )) PATHS_PER_UNIT=$(PATHS_PER_UNIT) PATHS_THREADS=1 \
 	      openroad -exit -no_splash -no_init -log $(PATHS_DIR)/$$session.log scripts/worst_paths.tcl > /dev/null 2>&1; \
 	      echo $$? > $(PATHS_DIR)/$$session.rc ) & \
@@ -171,12 +172,17 @@ ci-flow: gds check-flow check-floorplan early equiv
 
 # Whole sign-off from the sources: layout to GDS and the views that the sign-off compares with the committed ones,
 # the command, then the project's own checks and the hand-off views with their checks.
-signoff: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
+# Release 1.0, then release 1.1 on its final database, then the 1.6 GHz grade, one sign-off at a time.
+.PHONY: signoff-release
+signoff:
+	$(MAKE) signoff-release
+	$(MAKE) signoff-eco
+	$(MAKE) signoff-grade
+
+signoff-release: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
 	$(MAKE) checks
 	$(MAKE) handoff
-	$(MAKE) signoff-eco
-	$(MAKE) signoff-grade
 
 # RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED LAYOUT
 # The patches in eco/ apply to a copy of the released sources, which stay as they are. The copy is made again
@@ -309,9 +315,9 @@ GRADE_VIEWS_DIR := views/release_1_2
 GRADE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(ECO_RTL)" FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) \
     SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_CROSSINGS="$(GRADE_CROSSINGS)" \
     SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EARLY_OUT=$(GRADE_SIGNOFF)_early HANDOFF_SIGNOFF=$(GRADE_SIGNOFF) \
-    CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF) SIM_PERIOD_NS=$(GRADE_PERIOD_NS)
+    CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) HANDOFF_EXTRACTOR=openroad
 
-.PHONY: grade-src grade-check-flow grade-views grade-views-commit grade-checks grade-handoff grade-function ci-grade \
+.PHONY: grade-src grade-check-flow grade-views grade-views-commit grade-function ci-grade \
     signoff-grade
 
 grade-src: $(GRADE_DESIGN)

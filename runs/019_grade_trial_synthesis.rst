@@ -1,5 +1,5 @@
 019 1.6 GHz grade: trial synthesis at 0.625 ns
-=============================================
+==============================================
 
 The grade starts from release 1.1's sources as ``make eco-src`` writes them, with no RTL
 change. The first run synthesized them with release 1.0's script and settings against the

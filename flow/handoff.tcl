@@ -48,11 +48,16 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # PARASITICS
-# The kit has one set of extraction rules, so every corner gets the same wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${design}_$corner.spef.tmp
-file rename -force $out/${design}_$corner.spef.tmp $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
+# A build whose SPEF comes from sign-off's extractor hands it in, and the model times those same wires.
+if {[info exists ::env(HANDOFF_SPEF)]} {
+    read_spef $::env(HANDOFF_SPEF)
+} else {
+    # The kit has one set of extraction rules, so every corner gets the same wires.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/${design}_$corner.spef.tmp
+    file rename -force $out/${design}_$corner.spef.tmp $out/${design}_$corner.spef
+    read_spef $out/${design}_$corner.spef
+}
 
 # CONSTRAINTS
 # Port budgets follow the built tree, as at sign-off.

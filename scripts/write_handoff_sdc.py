@@ -19,8 +19,16 @@ with open(args.references) as handle:
         references[clock] = (pin, float(early), float(late))
 
 
+# Numeric variables that the constraints set, such as a grade's period, by name.
+variables = {}
+
+
+def written_in(text):
+    return re.sub(r"\$(\w+)", lambda match: variables.get(match.group(1), match.group(0)), text)
+
+
 def value(text):
-    match = re.fullmatch(r"\[expr \{([0-9.+\-*/ ()]+)\}\]|([0-9.+-]+)", text)
+    match = re.fullmatch(r"\[expr \{([0-9.+\-*/ ()]+)\}\]|([0-9.+-]+)", written_in(text))
     if not match:
         sys.exit(f"{args.sdc}: can't resolve the delay {text}")
     return float(eval(match.group(1) or match.group(2), {"__builtins__": {}}))
@@ -28,6 +36,29 @@ def value(text):
 
 def number(figure):
     return f"{figure:.1f}".rstrip("0").rstrip(".")
+
+
+# The comment on a figure taken from a variable shows the arithmetic; a plain figure shows its value.
+def arithmetic(text):
+    if written_in(text) == text:
+        return number(value(text))
+    return re.sub(r"^\[expr \{(.*)\}\]$", r"\1", written_in(text))
+
+
+def plain(line):
+    if line.lstrip().startswith("#") or not any(name in variables for name in re.findall(r"\$(\w+)", line)):
+        return line
+    notes = []
+
+    def expression(match):
+        if "$" not in match.group(1):
+            return match.group(0)
+        notes.append(f"{match.group(1).replace('$', '')} = {written_in(match.group(1))}")
+        return number(value(match.group(0)))
+
+    line = re.sub(r"\[expr \{([^}]*)\}\]", expression, line)
+    notes += [f"{name} {variables[name]}" for name in dict.fromkeys(re.findall(r"\$(\w+)", line)) if name in variables]
+    return written_in(line) + " ;# " + ", ".join(notes)
 
 
 def output_clock(names):
@@ -61,6 +92,12 @@ out = [f"# Written by 'make handoff' (scripts/write_handoff_sdc.py) from {args.s
 for line in lines:
     if re.fullmatch(r"\s*source\s+/\S*sdc\.tcl\s*", line):
         continue
+    setting = re.fullmatch(r"(\s*)set\s+(\w+)\s+([0-9.]+)\s*(?:;\s*#\s*(.*))?", line)
+    if setting:
+        indent, name, figure, note = setting.groups()
+        variables[name] = figure
+        out.append(f"{indent}# {name} is {figure}{f' ({note.strip()})' if note else ''}, written in below as a plain figure.")
+        continue
     helper = re.fullmatch(r"(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*", line)
     if helper:
         indent, name, clock = helper.groups()
@@ -83,7 +120,7 @@ for line in lines:
         outside = value(text)
         total = outside + arrival if kind == "input" else outside - arrival
         sign = "+" if kind == "input" else "-"
-        out.append(f"{indent}set_{kind}_delay -clock {clock} -{side} {total:.1f} {rest} ;# {number(outside)} {sign} {number(arrival)}")
+        out.append(f"{indent}set_{kind}_delay -clock {clock} -{side} {total:.1f} {rest} ;# {arithmetic(text)} {sign} {number(arrival)}")
         if kind == "output" and side == "max":
             outputs.append((rest.strip(), clock, late))
         continue
@@ -99,23 +136,29 @@ for line in lines:
         target = re.search(r"-to\s+\[get_ports\s+\{?([^}\]]*)\}?\]", rest)
         if target:
             clock, late = output_clock(target.group(1).split())
-            out.append(f"{indent}set_max_delay {limit - late:.1f} -ignore_clock_latency {rest} ;# {number(limit)} - {number(late)}")
+            out.append(f"{indent}set_max_delay {limit - late:.1f} -ignore_clock_latency {rest} ;# {arithmetic(text)} - {number(late)}")
         else:
-            out.append(line)
+            out.append(plain(line))
             for ports, clock, late in outputs:
                 out.append(f"{indent}set_max_delay {limit - late:.1f} -ignore_clock_latency {rest} -to {ports} "
-                           f";# {number(limit)} - {number(late)}")
+                           f";# {arithmetic(text)} - {number(late)}")
         continue
     defined = re.fullmatch(r"\s*set\s+(\w+)\s+\[get_ports\s+\{([^}]*)\}\]\s*", line)
     if defined:
         port_sets["$" + defined.group(1)] = defined.group(2).split()
-    out.append(line)
+    out.append(plain(line))
     if re.match(r"set_clock_uncertainty\s+-hold", line):
         out.append("# Clocks are propagated through the block's tree.")
         out.append("set_propagated_clock [all_clocks]")
 
 text = "\n".join(out) + "\n"
 left = [word for word in ("at_mean_arrival", "mean_clock_arrival", "{*}$", "/opt/", "source ") if word in text]
+
+# Every variable still used must be one that the file itself sets, and every expression must be gone.
+commands = "\n".join(line.split(";#")[0] for line in out if not line.lstrip().startswith("#"))
+defined_here = set(re.findall(r"^\s*set\s+(\w+)\s", commands, re.M))
+left += sorted({f"${name}" for name in re.findall(r"\$(\w+)", commands) if name not in defined_here})
+left += ["[expr"] if "[expr" in commands else []
 if left or "set_propagated_clock" not in text:
     sys.exit(f"{args.sdc}: unresolved after the rewrite: {left or 'no set_propagated_clock'}")
 os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)

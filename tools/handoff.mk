@@ -9,6 +9,10 @@ HANDOFF_SDC_shift := $(SDC_SHIFT)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 # The sign-off run whose port slacks the hand-off constraints must give again.
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
+# Which extractor writes the hand-off SPEF: laypnr's own in the corner sessions (layout), or openroad's
+# extract_parasitics on the final DEF with sign-off's rules and cut resistances (openroad), whose SPEF the corner
+# sessions then read for the timing models.
+HANDOFF_EXTRACTOR ?= layout
 
 # The layout's rules hang on stamps that are always checked, so naming the final database by the same path would
 # rebuild a layout whose flow files have moved on. The absolute path is a plain file to make, with no rule.
@@ -24,7 +28,7 @@ define run_handoff
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@echo "hand-off views $(1)"
 	@DESIGN=$(DESIGN) FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$(1) \
-	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_DIR)/work/$(DESIGN)_views.sdc HANDOFF_OUT=$(HANDOFF_DIR) \
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF_DIR)/work/$(DESIGN)_views.sdc HANDOFF_OUT=$(HANDOFF_DIR) $(2) \
 	laypnr -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/logs/$(1).log $(HANDOFF_SCRIPT) > /dev/null \
 	    || { tail -40 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 	@grep -h '^FLOW' $(HANDOFF_DIR)/logs/$(1).log || true
@@ -56,6 +60,27 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v &: $(HANDOFF_ODB) $(HAND
 	@python3 scripts/handoff_stamp.py --target handoff $(HANDOFF_DIR)/$(DESIGN).lef
 
 # One session a corner, run one after the other to keep to the thread count.
+ifeq ($(HANDOFF_EXTRACTOR),openroad)
+# Each corner's SPEF, then its model on that SPEF. $(2) is the view built just before, so one session runs at a time.
+define handoff_extracted_corner
+$(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(HANDOFF_DEF) scripts/handoff_extract.tcl flow/settings.tcl | $(HANDOFF_DIR)/$(2)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "hand-off extraction $(1)"
+	@FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_CORNER=$(1) HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_SPEF=$(abspath $$@) \
+	openroad -exit -no_splash -threads $(HANDOFF_THREADS) -log $(HANDOFF_DIR)/logs/extract_$(1).log \
+	    scripts/handoff_extract.tcl > /dev/null || { tail -20 $(HANDOFF_DIR)/logs/extract_$(1).log; exit 1; }
+	@grep -h '^FLOW' $(HANDOFF_DIR)/logs/extract_$(1).log
+
+$(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(HANDOFF_DIR)/$(DESIGN)_$(1).spef $(HANDOFF_ODB) $(HANDOFF_DIR)/work/$(DESIGN)_views.sdc \
+    $(HANDOFF_SCRIPT) flow/settings.tcl scripts/handoff_stamp.py
+	$$(call run_handoff,$(1),HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/$(DESIGN)_$(1).spef))
+	@python3 scripts/handoff_stamp.py --target handoff $$@
+endef
+$(eval $(call handoff_extracted_corner,ss,$(DESIGN).lef))
+$(eval $(call handoff_extracted_corner,tt,$(DESIGN)_ss.lib))
+$(eval $(call handoff_extracted_corner,ff,$(DESIGN)_tt.lib))
+else
 $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_DIR)/$(DESIGN)_ss.spef &: $(HANDOFF_ODB) $(HANDOFF_DIR)/work/$(DESIGN)_views.sdc \
     $(HANDOFF_SCRIPT) flow/settings.tcl scripts/handoff_stamp.py | $(HANDOFF_DIR)/$(DESIGN).lef
 	$(call run_handoff,ss)
@@ -70,6 +95,7 @@ $(HANDOFF_DIR)/$(DESIGN)_ff.lib $(HANDOFF_DIR)/$(DESIGN)_ff.spef &: $(HANDOFF_OD
     $(HANDOFF_SCRIPT) flow/settings.tcl scripts/handoff_stamp.py | $(HANDOFF_DIR)/$(DESIGN)_tt.lib
 	$(call run_handoff,ff)
 	@python3 scripts/handoff_stamp.py --target handoff $(HANDOFF_DIR)/$(DESIGN)_ff.lib
+endif
 
 # STAND-ALONE CONSTRAINTS
 # The kit's clock gates lose their clock under case analysis of the test enable; the sessions below read copies

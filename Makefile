@@ -355,3 +355,14 @@ signoff-grade: grade-views
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF)
 	@$(GRADE_SUBMAKE) checks
 	@$(GRADE_SUBMAKE) handoff
+
+# The grade's layout picture, beside release 1.0's.
+.PHONY: grade-picture
+grade-picture: doc/$(DESIGN)_1600_layout.png
+
+doc/$(DESIGN)_1600_layout.png: $(GRADE_BUILD)/$(FINAL).def scripts/picture.tcl
+	@mkdir -p $(GRADE_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(GRADE_BUILD)/$(FINAL).def \
+	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
+	    openroad -exit -no_splash -no_init -threads 4 -log $(GRADE_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
+	    || { tail -20 $(GRADE_BUILD)/logs/picture.log; exit 1; }

@@ -49,7 +49,8 @@ Placement and route
      - 80,354
      - 8.7%
 
-Global routing ended without overflow and detailed routing with no violation. The tree
+Global routing ended with 7 overflowing tracks on 7 gcell edges (release 1.0: 1), which
+detailed routing cleared with no violation. The tree
 builder reported 271.9 to 304.8 ps of latency and 32.9 ps of skew. At placement the worst
 paths were the denoiser's ``alpha_q`` into its profile arithmetic, the output pass's
 ``history_read_pointer``, the noise floor and the interpolators' tap sums, all between

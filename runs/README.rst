@@ -189,3 +189,54 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 13,011
      - Release 1.1: functional ECO on the release layout
+   * - 018
+     - 24b209a
+     - corrected recursion report on release 1.0's and 1.1's layouts
+     - +77.9, +76.9 (recursion)
+     -
+     -
+     -
+     -
+     -
+     - Noise-floor recursion: every path into the level and keep registers
+   * - 019
+     - 5adc384
+     - synthesis at 0.625 ns
+     -
+     -
+     -
+     -
+     -
+     - 10,775
+     - 1.6 GHz grade: trial synthesis at 0.625 ns
+   * - 020
+     - 5adc384
+     - first grade layout, whole sign-off (all but views and record), own checks: hold gap and
+       tree-pin slew fail
+     - +24.6
+     - 0
+     - +9.6
+     - 7
+     - 0
+     - 12,987
+     - 1.6 GHz grade: first placement and first route
+   * - 021
+     - 8684177
+     - hold allowance and tree-buffer distance, three layouts; own checks pass
+     - +17.4
+     - 0
+     - +14.5
+     - 9
+     - 0
+     - 13,428
+     - 1.6 GHz grade: closure of hold allowance and clock slew
+   * - 022
+     - 8684177, views 29da398
+     - grade's sign-off, checks and hand-off; release runs from clean checkouts
+     - +17.4
+     - 0
+     - +14.5
+     - 9
+     - 0
+     - 13,428
+     - Release 1.2: the 1.6 GHz grade signed off

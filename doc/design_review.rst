@@ -284,10 +284,11 @@ records "1.6 GHz grade").
        same size.
      - medium
      - The tolerance stays at 2% of the period. The cause, the hand-off's
-       own extraction, is removed for the grade (see the hand-off run
-       record).
-     - ``handoff-check-sdc`` on the grade
-     - see record
+       own extraction, is removed for the grade: its SPEF comes from the
+       extractor and rules that sign-off uses, and its timing models read
+       that SPEF. The largest difference fell to 0.05 ps.
+     - ``handoff-check-sdc`` on the grade (run record 022)
+     - passes
    * - S3
      - The recursion's report timed only cells inside the noise-floor unit
        and named the self-loop as its worst path. The paths into the level

@@ -7,7 +7,8 @@ instances, one per receive-antenna pair, each built with ``CHAINS`` = 2, placed 
 demodulator (west, pilots in) and the equalizer (east, estimates out). These notes say what the
 top level needs to place, connect, clock, power and time it.
 
-Every figure below, outside the section "Release 1.1", is release 1.0's, from the final
+Every figure below, outside the sections "Release 1.1" and "Release 1.2: 1.6 GHz grade", is
+release 1.0's, from the final
 layout of commit f718ef9 (stage ``7_eco``): its whole sign-off (run record "Whole sign-off of
 the closure"), its own checks (``make checks``), and ``make handoff`` and ``make
 handoff-report`` on it. The views in ``views/`` are those of this layout.
@@ -87,6 +88,157 @@ Power and IR drop are those of release 1.0 to the figure shown: 121.8 mW at TT a
 drop (both estimates, section "Power"). The registers behave as in the interface document;
 software for release 1.0 that writes 0 to DENOISE bit 24 runs unchanged, since KEEP_ALL
 resets to 0 and 0x0024 read 0 before.
+
+Release 1.2: 1.6 GHz grade
+==========================
+
+Release 1.2 is release 1.1's function implemented again with ``core_clk`` at 0.625 ns
+(specification, section "Release 1.2: 1.6 GHz grade"). It is a drop-in for releases 1.0 and
+1.1: the same die, ports, pin order and abstract. Every figure of this section is from the
+grade's layout (``build/chest_1600``, stage ``7_eco``, commit 8684177): its whole sign-off,
+``make grade-checks``, ``make grade-handoff`` and ``make grade-report-leakage`` (run records
+021 and 022). To move a top level to the 1.6 GHz grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - abstract LEF, pin order
+     - unchanged: keep ``views/chest.lef``. The grade's sign-off compares the LEF that its
+       layout gives with this file and found them equal.
+   * - GDS, netlist
+     - replace with ``build/chest_1600/handoff/chest.gds`` and ``chest.v`` from ``make
+       grade-handoff``
+   * - SPEF, SS, TT and FF
+     - replace with ``build/chest_1600/handoff/chest_*.spef``. They come from the extractor
+       and rules that sign-off uses, and the timing models read the same files.
+   * - Liberty, SS, TT and FF
+     - replace with ``views/release_1_2/chest_*.lib``
+   * - stand-alone constraints
+     - replace with ``build/chest_1600/handoff/chest_MODE_CORNER.sdc``: ``core_clk`` at 625 ps,
+       scan ports at 250 ps, reset and synchronizer bounds at 625 ps
+
+The top level must clock the grade's ``core_clk`` at 625 ps, so the demodulator and the
+equalizer on the same tree keep the port budgets of the specification (280 ps outside for
+``pilot_*`` and ``est_ready``, 355 ps for ``est_*`` and ``pilot_ready``).
+
+Clock figures from the own clock check, with the constraints' BUFx4 driver on the port. The
+tree is deeper than release 1.1's, since the grade keeps tree cells within 75 um of each other
+to hold every tree pin's slew under 60 ps (run record 021):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest sink
+     - skew, registers
+     - skew, all sinks
+     - worst slew at a tree pin
+   * - SS
+     - 336.1 ps (release 1.1: 284.7 ps)
+     - 30.0 ps
+     - 38.6 ps
+     - 47.0 ps
+   * - TT
+     - 246.8 ps (208.3 ps)
+     - 21.2 ps
+     - 28.3 ps
+     - 35.2 ps
+   * - FF
+     - 196.9 ps (164.8 ps)
+     - 20.3 ps
+     - 25.1 ps
+     - 30.3 ps
+
+The sign-off's mean arrival at SS is 306.7 ps (release 1.1: 257.7 ps), its skew 27.8 ps. A
+top level that balances its tree to the block's latency must allow for the 49 ps.
+
+Timing: setup +17.4 ps and hold +14.5 ps at sign-off. The worst setup path is the port path
+``pilot_subcarrier[7]`` to the ingress register (run record 021).
+
+Scan: 16 chains of 957 flops (chains 0 to 8) and 956 (chains 9 to 15), stitched by place as
+in release 1.0, in ``build/chest_1600/reports/3_place/scan_chains.txt``. The order differs
+from release 1.1's, so test patterns must be made for the grade.
+
+Power and IR drop at the grade's SRAM access rate: 138.3 mW at TT over the workload and 1.35%
+of drop, both estimates (section "Power"). Standard-cell leakage from ``make report-leakage``
+on each layout, at duty 0.5 on the pins that the constraints leave free (the SRAMs' typical
+view gives 1,804.6 uW at every corner and is left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - release 1.1
+     - release 1.2
+   * - TT
+     - 139.1 uW (LVT 87.5, SLVT 51.6)
+     - 204.9 uW (LVT 83.5, SLVT 121.4)
+   * - SS
+     - 1,174.7 uW (LVT 857.4, SLVT 317.2)
+     - 1,562.0 uW (LVT 816.8, SLVT 745.1)
+
+SLVT share by unit, every placed cell counted with the unit it serves (``make unit-counts``;
+clock gates and tree buffers in rows of their own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1
+     - release 1.2
+   * - interpolators
+     - 10.1% of 19,950
+     - 19.5% of 22,704
+   * - butterflies
+     - 2.9% of 14,889
+     - 7.6% of 15,692
+   * - Doppler
+     - 5.6% of 10,934
+     - 16.5% of 11,629
+   * - denoiser
+     - 6.9% of 5,620
+     - 13.3% of 6,049
+   * - registers
+     - 2.3% of 5,417
+     - 3.5% of 5,606
+   * - transform control and operands
+     - 1.1% of 4,013
+     - 4.3% of 4,206
+   * - ingress and Gold generator
+     - 7.0% of 3,196
+     - 11.3% of 3,470
+   * - transform memories
+     - 2.0% of 2,881
+     - 5.7% of 2,810
+   * - output pass control
+     - 7.4% of 2,521
+     - 11.4% of 2,620
+   * - egress
+     - 3.5% of 1,956
+     - 29.3% of 2,117
+   * - history memories
+     - 0.1% of 1,513
+     - 0.7% of 1,931
+   * - noise floor
+     - 2.3% of 1,253
+     - 14.2% of 1,362
+   * - register bridge, sequencer, reset synchronizers, twiddle table, profile and weight
+       memories, shared
+     - 2.0% of 4,522
+     - 4.2% of 4,716
+   * - clock gates
+     - 20.4% of 672
+     - 16.5% of 672
+   * - clock tree
+     - 0% of 838
+     - 0% of 886
+   * - total
+     - 5.5% of 80,175
+     - 12.4% of 86,470
+
+The register behaviour and the software interface are release 1.1's.
 
 Views
 =====

@@ -2,6 +2,70 @@
 Muskoka-CHEST releases
 ======================
 
+Release 1.2
+===========
+
+Release 1.2 is a 1.6 GHz grade of release 1.1 for modems whose demodulator, estimator and
+equalizer share a 1.6 GHz core clock. Its function, registers, ports and throughput in cycles
+are release 1.1's, and it is a drop-in: the same die, pins, pin order and abstract. An RS
+symbol takes 12,358 cycles, 7.7 us at 0.625 ns.
+
+The grade is a new implementation from release 1.1's sources (``make eco-src``): synthesis
+at 0.625 ns, floorplan, placement, scan, clock tree, routing and the ECO stage on the routed
+database. It has its own constraints (``constraints/chest_1600_*``, the period set once), its
+own settings (``flow/settings_1600.tcl``, read after release 1.0's by its layout stages), its
+own design description with ``core_clk`` at 0.625 ns (``make grade-src``) and its own
+sign-off configuration, ``signoff/chest_1600.toml``, which includes the locked limits of the
+grade. Release 1.0's and 1.1's sources, constraints and results are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - GDS, netlist, SPEF
+     - new: ``build/chest_1600/handoff/`` after ``make grade-handoff``; the SPEF comes from
+       sign-off's extractor and rules
+   * - abstract LEF and pin order
+     - unchanged: ``views/chest.lef``, which the grade's sign-off compares with the LEF that
+       the grade's layout gives
+   * - Liberty, SS, TT and FF
+     - new: ``views/release_1_2/chest_*.lib``, written by ``make grade-views-commit``
+   * - constraints, per mode and corner
+     - new: ``build/chest_1600/handoff/chest_MODE_CORNER.sdc``, at 625 ps
+
+Figures and known limits
+------------------------
+
+The grade's whole sign-off gave setup +17.4 ps and hold +14.5 ps at 0.625 ns, clock insertion
+306.7 ps and skew 27.8 ps, IR drop 1.35% and 138.3 mW (estimates), 86,470 cells and 12.4%
+SLVT (run records 019 to 022, which also table release 1.1 beside it). Release 1.1's known
+limits hold for the grade too. Further:
+
+- The clock tree is deeper (336.1 ps insertion at SS by the own check, 380 ps allowed), to
+  hold every tree pin's slew under 60 ps; a top level balanced to release 1.1's latency must
+  allow for 49 ps more.
+- The hold allowance that covers the flow's reading of two port inputs applies to every
+  endpoint, so the grade has 12,697 hold buffers against release 1.1's 7,232.
+- The scan chains are stitched anew (957 and 956 flops), so test patterns must be made for
+  the grade.
+
+Rebuilding release 1.2
+----------------------
+
+From a clean checkout of the release 1.2 commit (see the README), with the tools of
+``tools/README.rst`` installed and the machine's ``signoff`` command on the path:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/chest_1600.toml --release --out build/signoff/release_1_2
+
+``make signoff`` builds and signs off release 1.0 and release 1.1 as below, then builds the
+grade's design description, synthesizes release 1.1's sources at 0.625 ns, lays the grade out
+in ``build/chest_1600``, builds its views, runs its whole sign-off, the own checks on its
+layout and ``make grade-handoff``. The grade alone is ``make grade-gds signoff-grade``.
+
 Release 1.1
 ===========
 

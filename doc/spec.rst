@@ -354,6 +354,39 @@ expected to be the block's tightest path and to need SLVT cells. Its slack at
 the slow corner, with OCV, and the skew between its registers are to be
 measured on the routed design.
 
+The recursion's report times every path that ends at the 28 level registers
+and at ``keep``, from any start, at SS with OCV. The paths from the shift
+select ``s_q``, the registered x and the enable share less of the clock tree
+than the self-loop, so they have less common-clock credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - into the level registers
+     - self-loop
+     - into ``keep``
+     - skew, launch and capture registers
+   * - release 1.0 (709 ps)
+     - +77.9 ps (``s_q[1]``)
+     - +88.4 ps
+     - +189.4 ps
+     - 12.2 ps over 147
+   * - release 1.1 (709 ps)
+     - +76.9 ps (``s_q[1]``)
+     - +88.4 ps
+     - +80.3 ps
+     - 12.2 ps over 148
+   * - release 1.2 (625 ps)
+     - +39.7 ps (``s_q[0]``)
+     - +41.2 ps
+     - +33.8 ps
+     - 16.6 ps over 155
+
+Run record 018 gives the correction of releases 1.0 and 1.1, whose earlier
+report timed the unit's own paths only and named the self-loop; run record 022
+gives release 1.2.
+
 Mask
 ----
 

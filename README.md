@@ -7,7 +7,8 @@ a 1,024-point memory-based radix-2 transform, averages the power-delay profile a
 taps below a tracked noise floor, transforms back, picks one of 16 Wiener weight sets from
 the correlation of RS symbols on the same pilot grid, and sends an estimate for each of the
 1,200 subcarriers of the ten MBSFN-region symbols to the equalizer. It is hardened as one flat
-ASAP7 block, `chest`, at 1.41 GHz (slow corner, 0.63 V, 100 C), with 14 single-port SRAMs.
+ASAP7 block, `chest`, at 1.41 GHz (slow corner, 0.63 V, 100 C), with 14 single-port SRAMs, and
+as a 1.6 GHz grade of the same function in the same outline and pins.
 
 ![Routed layout of chest](doc/chest_layout.png)
 
@@ -21,102 +22,101 @@ step are in `tools/README.rst`. Run records are in `runs/`.
 
 ## Status
 
-Two releases stand, both signed off (`doc/release.rst`):
+Three releases stand (`doc/release.rst`):
 
-- **Release 1.0**, commit a575674: the block as first signed off. From a clean checkout of it
-  with the locked limits beside it, `make signoff` and `signoff run signoff/chest.toml
-  --release` gave SIGNOFF PASS with nothing pending (run record 016).
+- **Release 1.0**, commit a575674: the block as first signed off at 1.41 GHz. From a clean
+  checkout of it, `make signoff` and `signoff run signoff/chest.toml --release` gave SIGNOFF
+  PASS with nothing pending (run record 016).
 - **Release 1.1**, commit 9dcd4d6: DENOISE.KEEP_ALL and TAPS_KEPT, built as an ECO on release
-  1.0's routed layout with release 1.0's outline, pins, pin order, LEF and start-cell
-  placement unchanged. Its configuration `signoff/chest_eco.toml` gave SIGNOFF PASS on commit
-  7e4570c with every own check and the hand-off checks passing, and `signoff run
-  signoff/chest_eco.toml --release` gave SIGNOFF PASS with nothing open, both on that build
-  and from a fresh clone of 9dcd4d6 with an empty build folder after `make signoff` there
-  (run record 017).
+  1.0's routed layout with its outline, pins, pin order, LEF and start-cell placement
+  unchanged. `signoff/chest_eco.toml` gave SIGNOFF PASS and `--release` passed with nothing
+  open (run record 017).
+- **Release 1.2**, the 1.6 GHz grade: release 1.1's RTL, model and bench, implemented again
+  with `core_clk` at 0.625 ns in release 1.0's die, pins, pin order and LEF. Its configuration
+  `signoff/chest_1600.toml` gave SIGNOFF PASS in its parts on the working build of commit 8684177, with every own check and the hand-off checks passing; its release run from a clean checkout is recorded in run record 022.
 
-`make signoff` rebuilds release 1.0, signs it off, then builds the ECO on its final database
-and signs that off with its own configuration. No sign-off item is pending.
+`make signoff` rebuilds release 1.0 and signs it off, builds the ECO on its final database and
+signs that off, then builds the grade from the sources and signs it off, each with its own
+checks and hand-off. No sign-off item is pending.
 
-Release 1.0's figures are those of its release run (run record 016, commit a575674), whose
-layout is that of commit f718ef9 (run record 014 gave the same figures). Release 1.1's are
-those of the ECO's whole sign-off and own checks on commit 7e4570c (run record 017); on that
-run release 1.0 was rebuilt from commit 266b507, whose release 1.0 sources equal a575674's,
-and repeated record 016's figures.
+Release 1.0's figures are those of its release run (run record 016, commit a575674), release
+1.1's those of run record 017 (commit 7e4570c). Release 1.2's are from the grade's layout of
+commit 8684177 (run records 021 and 022). The recursion row of releases 1.0 and 1.1 is
+corrected from run record 018: the old report timed only the noise-floor unit's own paths and
+named the self-loop, while the shift select's paths into the level registers had less slack.
 
-| target | limit | release 1.0 (016, a575674) | release 1.1 (017, 7e4570c) |
-|---|---|---|---|
-| core_clk period | 0.709 ns | setup slack +39.8 ps, all modes and corners | +38.9 ps |
-| hold | no negative slack | +11.7 ps at FF | +11.7 ps at FF |
-| RS symbol, last pilot to last estimate | 17,000 cycles | 12,358 cycles (bench `test=workload`) | 12,358 cycles, also with KEEP_ALL = 1 (run `keep_taps`) |
-| bubbles inside a sweep | 0 | 0 | 0 |
-| clock insertion delay | 380 ps | 257.2 ps (own check at SS: 283.7 ps) | 257.7 ps (own check at SS: 284.7 ps) |
-| clock skew, all sinks with SRAMs | 60 ps | 24.9 ps (own check at SS: 25.9 ps) | 25.3 ps (own check at SS: 26.6 ps) |
-| clock slew | 60 ps | 22.9 ps | 26.1 ps |
-| noise-floor loop at SS with OCV | no negative slack | +88.4 ps | +88.4 ps |
-| static IR drop, each rail | 3% | 1.19% (estimate: typical-only SRAM views) | 1.19% (estimate) |
-| SLVT share of cells | 35% | 5.5% | 5.5% |
-| die area | 42,215 um2 (frozen outline) | 42,214 um2, 250.56 x 168.48 um | unchanged |
-| utilization | 65% at the floorplan | 62.8% at the floorplan, 65.5% routed | 65.6% routed |
-| cells | about 84,000 planned | 66,880 synthesized, 79,970 placed | 66,969 synthesized, 80,175 placed |
-| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| scan | 16 chains within one | 954 and 953 flops, every chain shifts | 957 and 956 flops, every chain shifts |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
-| coverage, lines / branches | 90% / 90% | 99.5% / 98.5% | 99.5% / 98.5% |
-| hand-off views | equal to a rebuild | LEF and three Liberty models equal; constraints within 13.0 ps of sign-off's port slacks (tolerance 14.2 ps) | LEF equal to release 1.0's; Liberty models of their own in `views/release_1_1/`, equal to a rebuild; constraints within 12.9 ps |
-| ECO cells added | twice the changed cones' 364 cells (728) | - | 238 |
-| ECO start cells moved | 0 | - | 0 (33 removed, 0 resized, each named in the frozen table) |
-| ECO nets rerouted | 1,000 (trial: 819) | - | 495 |
+| target | limit | release 1.0 (016, a575674) | release 1.1 (017, 7e4570c) | release 1.2 (022, 8684177) |
+|---|---|---|---|---|
+| core_clk period | 0.709 ns (1.0, 1.1), 0.625 ns (1.2) | setup slack +39.8 ps, all modes and corners | +38.9 ps | +17.4 ps at 0.625 ns |
+| hold | no negative slack | +11.7 ps at FF | +11.7 ps at FF | +14.5 ps at FF |
+| RS symbol, last pilot to last estimate | 17,000 cycles | 12,358 cycles, 8.8 us (bench `test=workload`) | 12,358 cycles, 8.8 us, also with KEEP_ALL = 1 | 12,358 cycles, 7.7 us |
+| bubbles inside a sweep | 0 | 0 | 0 | 0 |
+| clock insertion delay | 380 ps | 257.2 ps (own check at SS: 283.7 ps) | 257.7 ps (own check: 284.7 ps) | 306.7 ps (own check: 336.1 ps) |
+| clock skew, all sinks with SRAMs | 60 ps | 24.9 ps (own check at SS: 25.9 ps) | 25.3 ps (own check: 26.6 ps) | 27.8 ps (own check: 38.6 ps) |
+| clock slew | 60 ps | 22.9 ps at registers, TT; 50.1 ps at every tree pin, SS | 26.1 ps; 50.3 ps | 23.7 ps; 47.0 ps |
+| recursion at SS with OCV, every path into the level registers and keep | no negative slack | +77.9 ps (`s_q[1]` to `floor_q[26]`; loop +88.4 ps, keep +189.4 ps) | +76.9 ps (loop +88.4 ps, keep +80.3 ps) | +33.8 ps at `keep` (level registers +39.7 ps, loop +41.2 ps) |
+| recursion skew, launch and capture registers | - | 12.2 ps over 147 | 12.2 ps over 148 | 16.6 ps over 155 |
+| static IR drop, each rail | 3% | 1.19% (estimate: typical-only SRAM views) | 1.19% (estimate) | 1.35% (estimate, SRAMs at 3.4 and 5.7 mW) |
+| power at TT | - | 121.8 mW (estimate) | 121.8 mW | 138.3 mW |
+| standard-cell leakage, TT / SS | - | 138.5 / 1,170.4 uW | 139.1 / 1,174.7 uW | 204.9 / 1,562.0 uW |
+| SLVT share of cells | 35% | 5.5% | 5.5% | 12.4% |
+| die area | 42,215 um2 (frozen outline) | 42,214 um2, 250.56 x 168.48 um | unchanged | unchanged |
+| utilization | 65% at the floorplan | 62.8% at the floorplan, 65.5% routed | 65.6% routed | 62.8% at the floorplan, 66.6% routed |
+| cells | about 84,000 planned | 66,880 synthesized, 79,970 placed | 66,969 synthesized, 80,175 placed | 66,942 synthesized, 86,470 placed (12,697 hold buffers) |
+| router violations, DRC, LVS | none | 0, pass, pass | 0, pass, pass | 0, pass, pass |
+| scan | 16 chains within one | 954 and 953 flops, every chain shifts | 957 and 956 flops | 957 and 956 flops, every chain shifts |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
+| coverage, lines / branches | 90% / 90% | 99.5% / 98.5% | 99.5% / 98.5% | 99.5% / 98.5% |
+| hand-off views | equal to a rebuild | LEF and Liberty equal; constraints within 13.0 ps of sign-off (tolerance 14.2 ps) | LEF equal to 1.0's; own Liberty in `views/release_1_1/`; constraints within 12.9 ps | LEF equal to 1.0's; own Liberty in `views/release_1_2/`; constraints within 0.05 ps (tolerance 12.5 ps) |
+| ECO cells added / moved / nets rerouted | 728 / 0 / 1,000 (release 1.1) | - | 238 / 0 / 495 | - |
 
-The three ECO goals are the release 1.1 configuration's own, derived in run record 017.
-`chest` is one flat level, so flat timing across a hierarchy does not apply.
+The ECO goals are release 1.1's own, derived in run record 017. `chest` is one flat level, so
+flat timing across a hierarchy does not apply.
 
-Closed for release 1.1: the function (DENOISE.KEEP_ALL, TAPS_KEPT) as patches of the
-released RTL, model, bench and cases; the ECO stage on the routed database, with its cone
-proofs, sweep, locked placement, reroute, repair by new cells, traced scan chains and new
-registers on their units' clock leaves; the ECO's own sign-off configuration with its frozen
-table and goals; its views; and the new bench run `keep_taps`. The ECO first placed its new
-registers beside their logic; setup fell to +28.3 ps and clock slew rose to 49.5 ps. Placed
-beside the register whose leaf they join, they cost 0.9 ps (record 017).
+Closed for release 1.2: the grade's own constraints with the period set once and every bound
+derived from it; its settings file, read by its layout stages after release 1.0's, with the
+utilization stop, placement density, hold allowance and tree-buffer distance, each derived
+from a run; the trial synthesis (record 019), the first layout (020) and closure (021); the
+corrected recursion report on all three layouts (018); a new own check of clock slew at every
+tree pin per corner and mode, which the first grade layout failed at SS and the closure
+passed; leakage and SLVT by unit; the hand-off with SPEF from the extractor that sign-off
+uses, so that the stand-alone constraints keep the 2% tolerance.
 
-Closed in the closure of release 1.0: the outline is fixed in the flow settings and the
-floorplan stops rather than move it (record 011); the hold target comes from the measured gap
-between the flow's and sign-off's FF hold slack (record 012); the clock tree keeps the unit
-clock gates beside their registers and the SRAM clocks inside the register window (record
-013); the worst paths of the final layout are on record by class (record 010); the
-equivalence proof leaves every unknown of the reference free; three mutant survivors are
-caught by better tests (records 009 and 015); the hand-off constraints stand alone, the models are compared
-with sign-off, and the views are committed and checked at every sign-off.
+Closed for release 1.1 and in the closure of release 1.0: see run records 009 to 017.
 
 Open points and weaknesses:
 
+- Release 1.2: the hold allowance of 8 ps covers two port inputs, where the flow reads its
+  reference clock and input nets differently from sign-off; it applies to every endpoint and
+  costs about 5,700 hold buffers over a port-only allowance (record 021).
+- Release 1.2: the worst setup path is a port input whose register is clocked 44 ps before
+  the mean arrival; the deeper tree (336 ps insertion at SS against 380 ps) that keeps the
+  tree-pin slew under 60 ps also leaves the top level 49 ps more latency than release 1.1.
+- Release 1.2: scan chains differ from release 1.1's, so test patterns must be made again.
+- Release 1.1 and 1.2: in a second mutant draw (not the sign-off's), the mutant on the load
+  condition of the denoiser's KEEP_ALL copy (104) survives, argued unreachable from the
+  documents, not proved, and mutant 96 of that draw was not looked into; the bench checks the
+  TAPS_KEPT update bound only to one register access (about 210 cycles), and no run puts a
+  first pilot in the cycle of a COMMIT copy. The bench is release 1.1's, so these stay open.
 - Release 1.1: the patch reuses routed nets, which rests on the ECO stage's cone proofs and
-  on the sign-off's equivalence proof in functional mode; shift mode is checked by the scan
-  shift simulation only.
-- Release 1.1: in a second mutant draw (not the sign-off's), the mutant on the load condition
-  of the denoiser's KEEP_ALL copy survives; no legal input was found to reach it, an argument
-  from the documents, not a proof, and no test was added.
-- Release 1.1: the bench checks the TAPS_KEPT update bound to within one register access
-  (about 210 cycles), and no run puts a first pilot in the cycle of a COMMIT copy.
-- Release 1.1: the scan chains changed length and chains 0 to 6 now invert, so test
-  patterns must be made again; the Liberty models differ from release 1.0's, and the
-  difference per arc was not tabled.
-- Power (121.8 mW, of which 107 mW is charged to the SRAMs) and IR drop rest on the SRAMs'
-  typical-only views and the specification's macro power, so they are estimates. The figure
-  counts the SRAMs twice (their Liberty views and the specification's 52 mW); the integration
-  notes give 66.8 mW per instance for the top's budget.
-- SRAM paths are timed from typical views derated by 10%; their slacks are estimates.
+  on the sign-off's equivalence proof in functional mode; the Liberty difference per arc from
+  release 1.0 was not tabled.
+- Power and IR drop rest on the SRAMs' typical-only views and the specification's macro
+  power, so they are estimates; the power figure counts the SRAMs twice (integration notes).
+  SRAM paths are timed from typical views derated by 10%.
 - Two mutants survive the sign-off's draw: the SRAM wrapper's read-data hold path and the
-  sequencer's Doppler lag register. Neither reaches a port, which run record 015 argues from
-  the RTL and from probes, not from a proof; they have no test.
+  sequencer's Doppler lag register. Neither reaches a port, argued from the RTL and probes in
+  run record 015, not proved; they have no test.
 - The equivalence proof compares with `scan_en` held at 0. Shift mode is checked only by the
   scan shift simulation, which leaves the switch between shift and capture, shift under
-  reset and the fault coverage unchecked (`tools/README.rst`, Equivalence).
-- The reference of the equivalence proof still holds x in the default arms of parallel
-  multiplexers written by the reference writer; the proof leaves them free.
+  reset and the fault coverage unchecked (`tools/README.rst`, Equivalence). The reference
+  still holds x in the default arms of parallel multiplexers, which the proof leaves free.
 - The four-state reset simulation sends no pilots, so it does not reach the history operands
-  that review case R7 is about; the gate-level runs cover that case.
-- The stand-alone constraints, timed on the hand-off SPEF, lie up to 13.0 ps from sign-off's
-  port slacks at SS, against a tolerance of 14.2 ps; the gap is the extraction.
+  that review case R7 is about; the gate-level runs cover that case. Its testbench runs at
+  0.709 ns for every release; the check counts cycles, not time.
+- Releases 1.0 and 1.1: the stand-alone constraints lie up to 13.0 ps from sign-off's port
+  slacks at SS, from the hand-off's own extraction; the grade's hand-off reads sign-off's
+  extractor instead, and the releases keep theirs unchanged.
 - `est_ready` enters the egress queue's pop and output-register enable a few gates deep
   rather than through a separate skid register; timing passes at sign-off.
 
@@ -137,7 +137,7 @@ every result and is not committed.
 | `make worst-paths` | the worst setup and hold endpoints by class, on sign-off's parasitics |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and stand-alone constraints, with their checks |
 | `make handoff-report` | the models' port timing against sign-off's, and the power by part |
-| `make signoff` | release 1.0: layout from the sources, the views, the whole sign-off, the own checks and the hand-off; then the same for release 1.1 (`make signoff-eco`) |
+| `make signoff` | release 1.0: layout from the sources, the views, the whole sign-off, the own checks and the hand-off (`make signoff-release`); then the same for release 1.1 (`make signoff-eco`) and the grade (`make signoff-grade`) |
 | `make eco-src` | release 1.1's sources: the patches in `eco/` applied to a copy in `build/eco/src` |
 | `make eco-test` | the patched model's self-checks and every bench run, release 1.0's and `keep_taps`, on the patched RTL (part of `make test`) |
 | `make eco` | synthesis of the patched copy and the ECO stage on release 1.0's final database, to GDS |
@@ -145,12 +145,19 @@ every result and is not committed.
 | `make ci-eco` | the ECO stage with its gates and the equivalence of its routed netlist with the patched RTL |
 | `make eco-checks`, `make eco-handoff` | the own checks and the hand-off views on the ECO layout |
 | `make eco-views-commit`, `make eco-frozen-commit` | copy the ECO's timing models to `views/release_1_1/` and its frozen table to `signoff/` |
+| `make grade-src` | the 1.6 GHz grade's design description: release 1.1's copy with `core_clk` at the grade's period |
+| `make grade-TARGET` | any target above on the grade's folder `build/chest_1600`, with its constraints and settings: `grade-gds`, `grade-checks`, `grade-handoff`, `grade-worst-paths`, `grade-report-leakage` |
+| `make ci-grade` | the grade's layout with its gates, its early sign-off, the floorplan check and the equivalence proofs |
+| `make signoff-grade`, `make grade-views-commit` | the grade's whole sign-off, own checks and hand-off; copy its timing models to `views/release_1_2/` |
+| `make report-leakage`, `make unit-counts` | standard-cell leakage at TT and SS; cells and SLVT share by unit |
 
 A release is signed off with `signoff run signoff/chest.toml --release` (release 1.0, from
-its commit) or `signoff run signoff/chest_eco.toml --release` (release 1.1) after `make
-signoff`; `doc/release.rst` gives the steps.
+its commit), `signoff run signoff/chest_eco.toml --release` (release 1.1) or `signoff run
+signoff/chest_1600.toml --release` (release 1.2) after `make signoff`; `doc/release.rst` gives
+the steps.
 
 The test command is `make test`. CI (`.ci/run`) runs it, the sign-off function groups with
-coverage and mutants of both releases, the full-size flow through detailed routing and the
-ECO stage of release 1.0, and release 1.1's ECO stage with its equivalence proof. On commit
-9dcd4d6 it passed in a clean clone with an empty HOME in 20 minutes (run record 017).
+coverage and mutants of releases 1.0 and 1.1 (the grade runs release 1.1's RTL and bench), the
+full-size flow through detailed routing and the ECO stage of release 1.0, release 1.1's ECO
+stage with its equivalence proof, and the grade's flow through the ECO stage with its gates,
+early sign-off, floorplan check and equivalence proofs.

@@ -49,7 +49,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	cp $< $@
 
 # write_timing_model counts an input's driving cell into every arc, so the models come from a copy without it.
-$(HANDOFF_DIR)/work/$(DESIGN)_views.sdc: $(SDC_FUNC)
+$(HANDOFF_DIR)/work/$(DESIGN)_views.sdc: $(SDC_FUNC) $(SDC_CROSSINGS)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.tmp
 	@! grep -n set_driving_cell $@.tmp || { echo "$@: set_driving_cell left in"; exit 1; }

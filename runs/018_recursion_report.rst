@@ -8,8 +8,9 @@ is the register ``keep``. ``make report-noise-floor`` times these paths for setu
 OpenROAD session, on the routed DEF with the check's own extraction and the functional
 constraints.
 
-The script and this record are those of the commit that adds this record; its hash is filled
-in when it is committed. Release 1.0 is the layout ``build/chest`` at stage ``7_eco``, release
+The script and this record are those of commit 24b209a. A clean clone of commit bce85f3
+repeated both releases' figures below through ``make signoff-release`` and ``make
+signoff-eco``, which run the report among the own checks. Release 1.0 is the layout ``build/chest`` at stage ``7_eco``, release
 1.1 the layout ``build/eco`` at stage ``8_function_eco``, both from the working build as it
 stood for this record.
 

@@ -38,7 +38,15 @@ figures, were each loaded alone in OpenSTA with the hand-off SPEF::
    func FF: 806 port paths of the sign-off, 806 found, largest difference 0.05 ps; worst hold 14.5 ps against 14.5 ps
    check_handoff_sdc: PASS
 
-The tolerance stays at 2% of the period (12.5 ps). The LEF equals ``views/chest.lef``, which
+The tolerance stays at 2% of the period (12.5 ps). With the layout tool's own extraction, as
+in releases 1.0 and 1.1, the same check on the grade failed: 13.82 ps at func SS on
+``scan_in[1]`` and 14.48 ps at shift SS on 67 ``core_rst_n`` paths into ``floor_q``. On
+release 1.0's layout the port nets themselves differ by at most 0.9 fF, while the nets behind
+the input buffers differ by -34% to +21% in capacitance (``net143`` after ``scan_in[13]``'s
+buffer: 5.12 against 6.20 fF, 12.5 ps of arrival), and the whole design by 9.9%. The cause is
+the extractor, not the scan nets alone, so shorter scan-port nets would not have closed it.
+The OpenROAD extraction of release 1.0's final DEF equals sign-off's SPEF apart from its date
+line. The LEF equals ``views/chest.lef``, which
 the hand-off check also holds to the interface's pin order (``check_handoff: pass``).
 
 Before and after
@@ -139,5 +147,7 @@ Not checked or open
 - The four-state reset testbench runs its clocks at 0.709 ns; it counts cycles, so the
   grade's period does not change what it checks.
 - Power and IR drop are estimates on the SRAMs' typical views.
+- The hand-off extraction sets the cut resistances from its own table, equal to the values that
+  sign-off sets; nothing checks that the two stay in step.
 - The second mutant draw's survivors (104, 96) and the bench's open points of release 1.1
   stay open, since the bench is release 1.1's.

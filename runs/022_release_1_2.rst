@@ -129,16 +129,41 @@ integration notes table the SLVT share by unit.
 Release run from clean checkouts
 --------------------------------
 
-Two clean clones with empty build folders run ``make signoff`` in its three parts: one
-(commit bce85f3) runs ``make signoff-release`` and ``make signoff-eco``, the other (commit
-69bcfd2) ``make signoff-grade`` and ``signoff run signoff/chest_1600.toml --release``, with
-the grade's sign-off started after the first clone's release 1.1 sign-off, so that one whole
-sign-off runs at a time. The commits between them and the head change documents, records,
-views and the picture rule only. Release 1.0's part ended with exit 0 (SIGNOFF PASS, 30
-checks, all own checks and the hand-off checks passing). The grade's layout in the second
-clone equals the working build's byte for byte (``7_eco.def``), and so do its timing models
-and ``views/release_1_2/``. The rest of these runs was still going when this record was
-committed; the README gives their outcome.
+Two clean clones with empty build folders ran ``make signoff`` in its three parts, one whole
+sign-off at a time: one clone (commit bce85f3) ran ``make signoff-release`` and ``make
+signoff-eco``, the other (commit 69bcfd2) ``make signoff-grade`` and then ``signoff run
+signoff/chest_1600.toml --release``. The commits between them and the head change documents,
+records, views, the picture rule and one dependency of the hand-off's constraint copy only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - sign-off
+     - own checks and hand-off
+   * - release 1.0
+     - SIGNOFF PASS chest, 30 checks
+     - all pass; recursion +77.9 ps, tree-pin slew 50.1 ps at SS, hold gap 1.2 ps,
+       stand-alone constraints pass
+   * - release 1.1
+     - SIGNOFF PASS chest_eco, 31 checks, record 17 of 17
+     - all pass; recursion +76.9 ps, tree-pin slew 50.3 ps, hold gap 1.7 ps
+   * - release 1.2
+     - SIGNOFF PASS chest_1600, 30 checks (rebuilt and record included); setup +17.4 ps,
+       hold +14.5 ps
+     - all pass (clock per corner, clock slew per corner and mode, SLVT, floorplan, scan
+       shift, four-state reset, recursion, hold gap 5.3 ps within 8 ps);
+       ``check_handoff: pass``; stand-alone constraints within 0.05 ps
+   * - release 1.2, ``--release``
+     - running when this record was committed
+     -
+
+The grade's layout in the clean clone equals the working build's byte for byte
+(``7_eco.def``), and so do its timing models and ``views/release_1_2/``.
+
+CI (``.ci/run``) passed in a clean clone of commit d6f9bb3 with an empty HOME in 22 min 57 s,
+with the grade's flow through the ECO stage, its gates, early sign-off, floorplan check and
+both equivalence proofs.
 
 Not checked or open
 -------------------

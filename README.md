@@ -33,11 +33,18 @@ Three releases stand (`doc/release.rst`):
   open (run record 017).
 - **Release 1.2**, the 1.6 GHz grade: release 1.1's RTL, model and bench, implemented again
   with `core_clk` at 0.625 ns in release 1.0's die, pins, pin order and LEF. Its configuration
-  `signoff/chest_1600.toml` gave SIGNOFF PASS in its parts on the working build of commit 8684177, with every own check and the hand-off checks passing; its release run from a clean checkout is recorded in run record 022.
+  `signoff/chest_1600.toml` gave SIGNOFF PASS (30 checks) from a clean checkout of commit
+  69bcfd2 with an empty build folder through `make signoff-grade`, with every own check and
+  the hand-off checks passing, and the layout equal byte for byte to that of commit 8684177
+  (run record 022). Its `--release` run had not ended when this was committed.
 
 `make signoff` rebuilds release 1.0 and signs it off, builds the ECO on its final database and
 signs that off, then builds the grade from the sources and signs it off, each with its own
-checks and hand-off. No sign-off item is pending.
+checks and hand-off. From clean clones, `make signoff-release` and `make signoff-eco` (commit
+bce85f3) gave SIGNOFF PASS for release 1.0 (30 checks) and release 1.1 (31 checks) with every
+own check, the new clock-slew check included, and the hand-off checks passing, and `make
+signoff-grade` (commit 69bcfd2) did the same for the grade; later commits change documents,
+records, the picture rule and one hand-off dependency only. No sign-off item is pending.
 
 Release 1.0's figures are those of its release run (run record 016, commit a575674), release
 1.1's those of run record 017 (commit 7e4570c). Release 1.2's are from the grade's layout of
@@ -160,4 +167,5 @@ The test command is `make test`. CI (`.ci/run`) runs it, the sign-off function g
 coverage and mutants of releases 1.0 and 1.1 (the grade runs release 1.1's RTL and bench), the
 full-size flow through detailed routing and the ECO stage of release 1.0, release 1.1's ECO
 stage with its equivalence proof, and the grade's flow through the ECO stage with its gates,
-early sign-off, floorplan check and equivalence proofs.
+early sign-off, floorplan check and equivalence proofs. On commit d6f9bb3 it passed in a clean
+clone with an empty HOME in 23 minutes (run record 022).

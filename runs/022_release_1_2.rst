@@ -155,7 +155,7 @@ records, views, the picture rule and one dependency of the hand-off's constraint
        shift, four-state reset, recursion, hold gap 5.3 ps within 8 ps);
        ``check_handoff: pass``; stand-alone constraints within 0.05 ps
    * - release 1.2, ``--release``
-     - running when this record was committed
+     - SIGNOFF PASS chest_1600, 30 checks, nothing open
      -
 
 The grade's layout in the clean clone equals the working build's byte for byte

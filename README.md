@@ -36,7 +36,8 @@ Three releases stand (`doc/release.rst`):
   `signoff/chest_1600.toml` gave SIGNOFF PASS (30 checks) from a clean checkout of commit
   69bcfd2 with an empty build folder through `make signoff-grade`, with every own check and
   the hand-off checks passing, and the layout equal byte for byte to that of commit 8684177
-  (run record 022). Its `--release` run had not ended when this was committed.
+  (run record 022), and `signoff run signoff/chest_1600.toml --release` then gave SIGNOFF
+  PASS with nothing open.
 
 `make signoff` rebuilds release 1.0 and signs it off, builds the ECO on its final database and
 signs that off, then builds the grade from the sources and signs it off, each with its own

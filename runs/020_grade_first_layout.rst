@@ -105,7 +105,7 @@ input leaves.
 The corrected recursion report (record 018) gave +28.9 ps into the level registers
 (``s_q[0]`` to ``floor_q[11]``), +38.5 ps on the self-loop and +36.8 ps into ``keep``, with
 16.4 ps of skew over the 155 launch and capture registers and 2.4 ps over the 28 level
-registers. The issue's estimates (about -9 ps and -4 ps) assumed release 1.0's cells; sizing
+registers. The plan's estimates (about -9 ps and -4 ps) assumed release 1.0's cells; sizing
 and SLVT took 30 to 40 ps off these paths.
 
 Failures

@@ -27,7 +27,8 @@ set place_density 0.68
 # On the first grade layout the flow read up to 7.7 ps more FF hold slack than sign-off on sign-off's worst 100
 # endpoints, against 2.5 ps on release 1.0. Both outliers are port inputs (scan_in[7], pilot_symbol[5]): the
 # flow's reference clock arrives 3 to 5 ps later than sign-off's at FF, and the input nets extract 0.8 fF heavier.
-set hold_flow_gap 8.0          ;# ps
+# Every internal endpoint stayed within release 1.0's 2.5 ps, so port inputs alone get the larger allowance.
+set hold_port_flow_gap 8.0     ;# ps
 set hold_margin [expr {$hold_signoff_margin + $hold_flow_gap}]
 
 # CLOCK TREE

@@ -50,6 +50,28 @@ proc load_design {} {
 proc read_flow_sdc {} {
     read_sdc $::env(FLOW_SDC)
     unset_case_analysis [get_ports scan_en]
+    if {[info exists ::hold_port_flow_gap] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+        lower_input_min_delays [expr {$::hold_port_flow_gap - $::hold_flow_gap}]
+    }
+}
+
+# Where the settings give port inputs a hold allowance of their own, each input's minimum delay is lowered by the
+# difference, so that hold repair pads port-input endpoints to their allowance and every other endpoint to the
+# common one. The delays are read back from the timer, which keeps each port's clock and reference pin.
+proc lower_input_min_delays {extra} {
+    set path $::build/flow_input_delays.sdc
+    write_sdc -no_timestamp $path
+    set handle [open $path]
+    set lowered 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^set_input_delay (-?[0-9.]+) (.* -min .*)$} $line -> delay rest]} {
+            eval [list set_input_delay [expr {$delay - $extra}]] $rest
+            incr lowered
+        }
+    }
+    close $handle
+    file delete $path
+    puts [format "FLOW port hold allowance: %d input minimum delays lowered by %.1f ps" $lowered $extra]
 }
 
 # WIRES

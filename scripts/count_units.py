@@ -91,6 +91,8 @@ class Netlist:
         self.loads = defaultdict(list)
         self.driven = {}
         self.load_pins = defaultdict(list)
+        self.input_nets = defaultdict(list)
+        self.port_nets = set()
 
     def endpoints(self, cell, through):
         """Kinds of input that a cell reaches through the cells that through() accepts."""
@@ -111,6 +113,22 @@ class Netlist:
                     kinds.add("other input")
         return " and ".join(sorted(kinds)) or "nothing"
 
+    def from_port(self, cell, through):
+        """Whether a cell's input comes from a port through the cells that through() accepts."""
+        seen = set()
+        while cell not in seen:
+            seen.add(cell)
+            nets = self.input_nets.get(cell, ())
+            if len(nets) != 1:
+                return False
+            if nets[0] in self.port_nets:
+                return True
+            drivers = self.drivers.get(nets[0], ())
+            if len(drivers) != 1 or not through(drivers[0]):
+                return False
+            cell = drivers[0]
+        return False
+
     def connect(self, cell, pin, net, outputs):
         if net is None or re.match(r"\d+'b", net):
             return
@@ -121,6 +139,7 @@ class Netlist:
         else:
             self.loads[net].append(cell)
             self.load_pins[net].append((cell, base))
+            self.input_nets[cell].append(net)
 
 
 def read_verilog(path, outputs):
@@ -175,6 +194,8 @@ def read_def(path, outputs):
                         cell = cell.replace("\\", "")
                         if cell != "PIN":
                             netlist.connect(cell, pin, net, outputs)
+                        else:
+                            netlist.port_nets.add(net)
                     if " + " in line or line.rstrip().endswith(";"):
                         in_header = False
     if not netlist.masters or not netlist.loads:
@@ -315,6 +336,25 @@ def main():
     buffered = {cell for cell, kind in added.items() if kind in ("hold buffers", "repair buffers")}
     reach = Counter(layout.endpoints(cell, buffered.__contains__) for cell, kind in added.items() if kind == "hold buffers")
     print(f"hold buffers, by the inputs they lead to: {dict(reach.most_common())}")
+    # One class a hold buffer: fed from a port through buffers, else by what it leads to, a scan input only, an SRAM
+    # input, or any other input.
+    passing = {cell for cell, kind in added.items() if kind in ("hold buffers", "repair buffers", "port buffers")}
+    classes = Counter()
+    for cell, kind in added.items():
+        if kind != "hold buffers":
+            continue
+        leads = layout.endpoints(cell, buffered.__contains__)
+        if layout.from_port(cell, passing.__contains__):
+            classes["port input"] += 1
+        elif leads == "scan input":
+            classes["scan input"] += 1
+        elif "SRAM input" in leads:
+            classes["SRAM input"] += 1
+        else:
+            classes["other input"] += 1
+    print("hold buffers, by class: " + ", ".join(f"{kind} {classes[kind]}"
+                                                  for kind in ("scan input", "SRAM input", "port input", "other input"))
+          + f", total {sum(classes.values())}")
 
     # SLVT BY UNIT
     # Every placed cell counts with the unit it serves, buffers and hold cells included; clock gates and the clock

@@ -26,12 +26,17 @@ def read_path(folder, index):
     }
 
 
+def port_input(path):
+    return "/" not in path["start"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True, help="NAME=FOLDER, the sign-off side")
     parser.add_argument("--compare", action="append", required=True, help="NAME=FOLDER, timed on the same endpoints")
     parser.add_argument("--show", type=int, default=50)
     parser.add_argument("--max-gap", type=float, help="ps by which the first compared side may exceed the reference")
+    parser.add_argument("--max-gap-port", type=float, help="the same for paths that start at an input port")
     args = parser.parse_args()
 
     reference_name, reference_folder = args.reference.split("=", 1)
@@ -76,13 +81,26 @@ def main():
         deltas = [row[first][key] - row[reference_name][key] for row in table]
         print(f"{first} {key}: mean {statistics.mean(deltas):+.1f} ps, range {min(deltas):+.1f} to {max(deltas):+.1f}")
     if args.max_gap is not None:
-        gap = max(row[first]["slack"] - row[reference_name]["slack"] for row in table)
-        if gap > args.max_gap:
-            print(f"FAIL hold_gap: {first} reads up to {gap:+.1f} ps more hold slack than {reference_name}, "
-                  f"over the {args.max_gap} ps that the flow's hold margin allows for")
+        # Paths that start at a port are held to the port inputs' own allowance where one is given.
+        limits = {"internal": args.max_gap,
+                  "port input": args.max_gap if args.max_gap_port is None else args.max_gap_port}
+        failed = False
+        for kind, limit in limits.items():
+            rows = [row for row in table if port_input(row[reference_name]) == (kind == "port input")]
+            if not rows:
+                print(f"hold_gap {kind}: no endpoints among the worst {len(table)}")
+                continue
+            gap = max(row[first]["slack"] - row[reference_name]["slack"] for row in rows)
+            end = max(rows, key=lambda row: row[first]["slack"] - row[reference_name]["slack"])[reference_name]["end"]
+            if gap > limit:
+                print(f"FAIL hold_gap {kind}: {first} reads up to {gap:+.1f} ps more hold slack than {reference_name} "
+                      f"({end}, {len(rows)} endpoints), over the {limit} ps that the flow's hold margin allows for")
+                failed = True
+            else:
+                print(f"hold_gap {kind}: largest excess {gap:+.1f} ps within {limit} ps ({end}, {len(rows)} endpoints)")
+        if failed:
             sys.exit(1)
-        print(f"hold_gap: PASS, largest excess {gap:+.1f} ps within {args.max_gap} ps")
-
+        print("hold_gap: PASS, " + ", ".join(f"{kind} within {limit} ps" for kind, limit in limits.items()))
 
 if __name__ == "__main__":
     main()

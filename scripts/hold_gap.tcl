@@ -5,6 +5,8 @@ set spef [expr {[info exists ::env(HOLD_GAP_SPEF)] ? $::env(HOLD_GAP_SPEF) : ""}
 # LOAD
 if {$side eq "flow"} {
     source flow/setup.tcl
+    # The gap is measured on the constraints as sign-off reads them, without the flow's port allowance.
+    unset -nocomplain hold_port_flow_gap
     read_db $::env(HOLD_GAP_ODB)
     set ::clock_tree_built 1
     read_flow_sdc

@@ -143,10 +143,12 @@ report-noise-floor: $(CHECK_SPEF) scripts/noise_floor_path.tcl scripts/check_loa
 # HOLD AT FF, FLOW AGAINST SIGN-OFF
 # The flow's hold margin allows for the flow reading more FF hold slack than sign-off on the same routed layout.
 # Sign-off's worst endpoints (CHECK_HOLD_ENDS a path group) are timed again as the ECO stage times them, in laypnr,
-# and the largest excess must stay within hold_flow_gap of the flow settings.
+# and the largest excess must stay within hold_flow_gap of the flow settings (hold_port_flow_gap on paths from ports).
 CHECK_HOLD_DIR = $(CHECK_DIR)/hold_gap
 # A grade's settings, read after the release's, may set their own allowance.
 CHECK_HOLD_GAP = $(shell sed -n 's/^set hold_flow_gap \([0-9.]*\).*/\1/p' flow/settings.tcl $(FLOW_GRADE_SETTINGS) | tail -n 1)
+# Port inputs may have an allowance of their own.
+CHECK_HOLD_PORT_GAP = $(shell sed -n 's/^set hold_port_flow_gap \([0-9.]*\).*/\1/p' flow/settings.tcl $(FLOW_GRADE_SETTINGS) | tail -n 1)
 
 check-hold-gap: $(CHECK_DEF) scripts/hold_gap.tcl scripts/hold_gap.py
 	@test -s $(CHECK_SIGNOFF)/parasitics/FF.spef || { echo "FAIL check-hold-gap: no sign-off parasitics in $(CHECK_SIGNOFF)"; exit 1; }
@@ -163,8 +165,9 @@ check-hold-gap: $(CHECK_DEF) scripts/hold_gap.tcl scripts/hold_gap.py
 	    laypnr -exit -no_splash -threads $(CHECK_THREADS) -log $(CHECK_HOLD_DIR)/flow.log scripts/hold_gap.tcl \
 	    > /dev/null 2>&1 || { tail -5 $(CHECK_HOLD_DIR)/flow.log; echo "FAIL check-hold-gap (flow side)"; exit 1; }
 	@python3 scripts/hold_gap.py --reference signoff=$(CHECK_HOLD_DIR)/signoff --compare flow=$(CHECK_HOLD_DIR)/flow \
-	    --show 200 --max-gap $(CHECK_HOLD_GAP) > $(CHECK_HOLD_DIR)/gap.txt 2>&1; rc=$$?; \
-	    tail -5 $(CHECK_HOLD_DIR)/gap.txt; $(call check_verdict,$(CHECK_HOLD_DIR)/gap.txt,hold_gap: PASS.*,check-hold-gap)
+	    --show 200 --max-gap $(CHECK_HOLD_GAP) $(if $(CHECK_HOLD_PORT_GAP),--max-gap-port $(CHECK_HOLD_PORT_GAP)) \
+	    > $(CHECK_HOLD_DIR)/gap.txt 2>&1; rc=$$?; \
+	    tail -7 $(CHECK_HOLD_DIR)/gap.txt; $(call check_verdict,$(CHECK_HOLD_DIR)/gap.txt,hold_gap: PASS.*,check-hold-gap)
 
 # STANDARD-CELL LEAKAGE AND SLVT SHARE BY UNIT
 # One session a corner, as for the clock tree; TT and SS run side by side on one thread each. The table of SLVT

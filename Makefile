@@ -98,9 +98,13 @@ $(BUILD)/6_final.gds: $(BUILD)/$(FINAL).odb scripts/def_to_gds.py
 	    -rd out_file=$@ -r scripts/def_to_gds.py > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 
 # CHECKS AND PICTURES
-check-floorplan: $(BUILD)/3_place.odb
+check-floorplan: $(BUILD)/3_place.odb $(CHECK_CHAIN_REPORT)
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl \
-	    --chains $(BUILD)/reports/3_place/scan_chains.txt
+	    --chains $(CHECK_CHAIN_REPORT)
+
+# A stage's chain report comes with its database.
+$(BUILD)/reports/%/scan_chains.txt: $(BUILD)/%.odb
+	@test -s $@ || { echo "$@: no chain report from stage $*"; exit 1; }
 
 image: $(BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/3_place.def IMAGE_OUT=$(BUILD)/reports/3_place/place \
@@ -139,11 +143,13 @@ worst-paths: $(BUILD)/$(FINAL).def scripts/worst_paths.tcl scripts/worst_paths.p
 
 # Cells by unit in the synthesized netlist and the final layout. Its inputs are not prerequisites, so a count never
 # starts the flow.
+UNIT_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+    fakeram_256x64.lef fakeram_256x128.lef)
+
 unit-counts: scripts/count_units.py
 	@mkdir -p $(PATHS_DIR)
 	@python3 scripts/count_units.py --netlist $(NETLIST) --def $(BUILD)/$(FINAL).def \
-	    --lef $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
-	    fakeram_256x64.lef fakeram_256x128.lef) > $(PATHS_DIR)/unit_counts.txt; rc=$$?; \
+	    --lef $(UNIT_LEFS) > $(PATHS_DIR)/unit_counts.txt; rc=$$?; \
 	    cat $(PATHS_DIR)/unit_counts.txt; exit $$rc
 
 clean-flow:
@@ -308,11 +314,16 @@ GRADE_SDC_FUNC := $(call grade_value,sdc_func,$(GRADE_SETTINGS))
 GRADE_SDC_SHIFT := $(call grade_value,sdc_shift,$(GRADE_SETTINGS))
 GRADE_CROSSINGS := $(call grade_value,flow_crossings,$(GRADE_SETTINGS)) $(GRADE_PERIOD_FILE)
 GRADE_PERIOD_NS := $(shell awk '/^set core_clk_period /{print $$3 / 1000}' $(GRADE_PERIOD_FILE))
+# Its flow ends at the stage that the settings name, and a re-stitch after the tree writes the chain report there.
+GRADE_FINAL := $(call grade_value,flow_final,$(GRADE_SETTINGS))
+GRADE_CHAIN_STAGE := $(if $(filter 1,$(call grade_value,scan_restitch,$(GRADE_SETTINGS))),4_cts,3_place)
+GRADE_CHAIN_REPORT := $(GRADE_BUILD)/reports/$(GRADE_CHAIN_STAGE)/scan_chains.txt
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1600.toml
 GRADE_SIGNOFF := build/signoff/$(DESIGN)_1600
 GRADE_VIEWS_DIR := views/release_1_2
 GRADE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(ECO_RTL)" FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) \
+    FINAL=$(GRADE_FINAL) CHECK_CHAIN_REPORT=$(GRADE_CHAIN_REPORT) \
     SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_CROSSINGS="$(GRADE_CROSSINGS)" \
     SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) EARLY_OUT=$(GRADE_SIGNOFF)_early HANDOFF_SIGNOFF=$(GRADE_SIGNOFF) \
     CHECK_SIGNOFF=$(GRADE_SIGNOFF) PATHS_SIGNOFF=$(GRADE_SIGNOFF) SIM_PERIOD_NS=$(GRADE_PERIOD_NS) HANDOFF_EXTRACTOR=openroad
@@ -332,8 +343,8 @@ grade-%: $(GRADE_DESIGN)
 	@$(GRADE_SUBMAKE) $*
 
 grade-check-flow: $(GRADE_DESIGN)
-	@$(GRADE_SUBMAKE) $(GRADE_BUILD)/$(FINAL).odb
-	python3 tools/check_flow.py --build $(GRADE_BUILD) --stage $(FINAL) --pending signoff/pending
+	@$(GRADE_SUBMAKE) $(GRADE_BUILD)/$(GRADE_FINAL).odb
+	python3 tools/check_flow.py --build $(GRADE_BUILD) --stage $(GRADE_FINAL) --pending signoff/pending
 
 grade-views: $(GRADE_DESIGN)
 	@$(GRADE_SUBMAKE) gds $(addprefix $(GRADE_BUILD)/handoff/,$(HANDOFF_COMMITTED))
@@ -360,9 +371,9 @@ signoff-grade: grade-views
 .PHONY: grade-picture
 grade-picture: doc/$(DESIGN)_1600_layout.png
 
-doc/$(DESIGN)_1600_layout.png: $(GRADE_BUILD)/$(FINAL).def scripts/picture.tcl
+doc/$(DESIGN)_1600_layout.png: $(GRADE_BUILD)/$(GRADE_FINAL).def scripts/picture.tcl
 	@mkdir -p $(GRADE_BUILD)/logs
-	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(GRADE_BUILD)/$(FINAL).def \
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(GRADE_BUILD)/$(GRADE_FINAL).def \
 	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
 	    openroad -exit -no_splash -no_init -threads 4 -log $(GRADE_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
 	    || { tail -20 $(GRADE_BUILD)/logs/picture.log; exit 1; }

@@ -35,3 +35,7 @@ set hold_margin [expr {$hold_signoff_margin + $hold_flow_gap}]
 # On the first grade layout the trunk nets of the core root and of the denoiser's gate ran up to 90 um between
 # tree buffers, and 17 buffer inputs reached 61 to 65 ps of slew at SS against the 60 ps limit (registers 34 ps).
 set clock_buffer_distance 75   ;# um between two cells of the tree
+
+# LAST STAGE
+# Make ends the grade's flow, and takes its views, at this stage.
+set flow_final 7_eco

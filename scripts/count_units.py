@@ -262,6 +262,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--leakage", action="append", default=[],
+                        help="CORNER=FILE, each instance's leakage in W as the leakage report writes it")
     arguments = parser.parse_args()
     for path in [arguments.netlist, arguments.layout] + arguments.lef:
         if not os.path.isfile(path):
@@ -380,6 +382,44 @@ def main():
         print(f"  {unit:42s} {cells:8d} {slvt[unit]:12d} {100.0 * slvt[unit] / cells:7.1f}%")
     total_placed = sum(placed.values())
     print(f"{'SLVT total':44s} {total_placed:8d} {sum(slvt.values()):12d} {100.0 * sum(slvt.values()) / total_placed:7.1f}%")
+
+    # LEAKAGE BY UNIT AND THRESHOLD VOLTAGE
+    corners = []
+    leakage = defaultdict(float)
+    for entry in arguments.leakage:
+        corner, path = entry.split("=", 1)
+        corners.append(corner)
+        read = 0
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if len(fields) != 3:
+                    sys.exit(f"count_units: {path}:{number}: unparsed line")
+                cell, master, power = fields[0].replace("\\", ""), fields[1], float(fields[2])
+                if cell in macros:
+                    continue
+                if layout.masters.get(cell) != master:
+                    sys.exit(f"count_units: {path}: {cell} ({master}) is not in the layout as such")
+                if re.match(CLOCK_GATE, master):
+                    unit = "clock gates"
+                elif added.get(cell) == "clock tree buffers":
+                    unit = "clock tree"
+                else:
+                    unit = layout_units[cell]
+                leakage[corner, unit, "SLVT" if master.endswith("_SL") else "LVT"] += power * 1e6
+                read += 1
+        if read != total_placed:
+            sys.exit(f"count_units: {path} has {read} standard cells, the layout {total_placed}")
+    if corners:
+        header = "".join(f" {corner + ' ' + vt:>10s}" for corner in corners for vt in ("LVT", "SLVT"))
+        print(f"{'leakage by unit, uW':44s}{header}")
+        for unit, _ in sorted(placed.items(), key=lambda item: -leakage[corners[0], item[0], "SLVT"]
+                              - leakage[corners[0], item[0], "LVT"]):
+            print(f"  {unit:42s}" + "".join(f" {leakage[corner, unit, vt]:10.2f}"
+                                          for corner in corners for vt in ("LVT", "SLVT")))
+        print(f"{'leakage total':44s}" + "".join(
+            f" {sum(value for key, value in leakage.items() if key[0] == corner and key[2] == vt):10.2f}"
+            for corner in corners for vt in ("LVT", "SLVT")))
 
     known = {label for label, _ in UNITS} | {"clock gates", SHARED}
     stray = [unit for unit in list(synthesized_counts) + list(layout_counts) if unit not in known]

@@ -46,14 +46,18 @@ def main():
         sys.exit("hold_gap: no endpoints in the reference")
     sets = [(name, folder) for name, folder in (entry.split("=", 1) for entry in args.compare)]
     table = []
-    for index, end in enumerate(ends):
+    for index, line in enumerate(ends):
+        end, *start = line.split()
         row = {reference_name: read_path(reference_folder, index)}
         for name, folder in sets:
             row[name] = read_path(folder, index)
-            if row[name]["end"] != end or row[reference_name]["end"] != end:
-                sys.exit(f"hold_gap: endpoint {index} is {row[name]['end']} in {name}, expected {end}")
+            for side in (name, reference_name):
+                if row[side]["end"] != end or (start and row[side]["start"] != start[0]):
+                    sys.exit(f"hold_gap: path {index} is {row[side]['start']} to {row[side]['end']} in {side}, "
+                             f"expected {line}")
         table.append(row)
     table.sort(key=lambda row: row[reference_name]["slack"])
+    every = table
     table = table[:args.show]
 
     names = [name for name, _ in sets]
@@ -86,9 +90,10 @@ def main():
                   "port input": args.max_gap if args.max_gap_port is None else args.max_gap_port}
         failed = False
         for kind, limit in limits.items():
-            rows = [row for row in table if port_input(row[reference_name]) == (kind == "port input")]
+            rows = [row for row in every if port_input(row[reference_name]) == (kind == "port input")]
             if not rows:
-                print(f"hold_gap {kind}: no endpoints among the worst {len(table)}")
+                print(f"FAIL hold_gap {kind}: no paths to compare")
+                failed = True
                 continue
             gap = max(row[first]["slack"] - row[reference_name]["slack"] for row in rows)
             end = max(rows, key=lambda row: row[first]["slack"] - row[reference_name]["slack"])[reference_name]["end"]

@@ -55,6 +55,12 @@ if {[info exists ::env(HOLD_GAP_ENDS)]} {
         -endpoint_path_count 1 -sort_by_slack] {
         lappend ends [get_full_name [$path_end pin]]
     }
+    # Paths from input ports are listed too, with their port, since a port allowance of its own would otherwise go
+    # unchecked once repair has lifted them out of the worst endpoints.
+    foreach path_end [find_timing_paths -path_delay min {*}$scope -from [all_inputs -no_clocks] \
+        -group_path_count $::env(HOLD_GAP_COUNT) -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends "[get_full_name [$path_end pin]] [get_full_name [get_property $path_end startpoint]]"
+    }
     file mkdir $out
     set handle [open $out/ends.txt w]
     puts $handle [join $ends "\n"]
@@ -69,8 +75,10 @@ if {![llength $ends]} {
 file mkdir $out
 report_worst_slack -min > $out/worst.txt
 set index 0
-foreach name $ends {
-    report_checks -path_delay min {*}$scope -to [get_pins $name] -format json > [format "%s/%04d.json" $out $index]
+foreach end $ends {
+    lassign $end name port
+    set from [expr {$port eq "" ? {} : [list -from [get_ports $port]]}]
+    report_checks -path_delay min {*}$scope {*}$from -to [get_pins $name] -format json > [format "%s/%04d.json" $out $index]
     incr index
 }
 puts "hold_gap $side: $index endpoints reported in $out"

@@ -62,6 +62,7 @@ set status [catch {
         set cells($group) 0
     }
     set physical 0
+    set by_instance {}
     set unmodelled {}
     set unflavored {}
     set unread {}
@@ -93,6 +94,7 @@ set status [catch {
         }
         set leakage($group) [expr {$leakage($group) + $power}]
         incr cells($group)
+        lappend by_instance [get_full_name $instance] $master $power
     }
 
     set failures {}
@@ -117,6 +119,15 @@ set status [catch {
     set summed [expr {$leakage(LVT) + $leakage(SLVT) + $leakage(macro)}]
     if {![string is double -strict $design_leakage] || abs($summed - $design_leakage) > 1e-3 * $design_leakage} {
         lappend failures [format "instances sum to %.3f uW, design total %s W" [expr {$summed * 1e6}] $design_leakage]
+    }
+
+    # LEAKAGE OF EACH INSTANCE
+    if {[info exists ::env(CHECK_LEAKAGE_INSTANCES)]} {
+        set handle [open $::env(CHECK_LEAKAGE_INSTANCES) w]
+        foreach {name master power} $by_instance {
+            puts $handle "$name $master $power"
+        }
+        close $handle
     }
 
     # REPORT

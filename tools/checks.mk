@@ -176,11 +176,11 @@ LEAKAGE_DIR = $(CHECK_DIR)/leakage
 LEAKAGE_CORNERS := TT SS
 
 .PHONY: report-leakage
-report-leakage: $(CHECK_DEF) scripts/report_leakage.tcl scripts/report_slvt_units.py scripts/check_slvt.py
+report-leakage: $(CHECK_DEF) scripts/report_leakage.tcl scripts/report_slvt_units.py scripts/check_slvt.py scripts/count_units.py
 	@rm -rf $(LEAKAGE_DIR) && mkdir -p $(LEAKAGE_DIR)
 	@for corner in $(LEAKAGE_CORNERS); do \
-	    ( CHECK_CORNER=$$corner $(CHECK_ENV) CHECK_THREADS=1 $(CHECK_OPENROAD) \
-	      -log $(LEAKAGE_DIR)/leakage_$$corner.log scripts/report_leakage.tcl > /dev/null 2>&1; \
+	    ( CHECK_CORNER=$$corner $(CHECK_ENV) CHECK_THREADS=1 CHECK_LEAKAGE_INSTANCES=$(LEAKAGE_DIR)/instances_$$corner.txt \
+	      $(CHECK_OPENROAD) -log $(LEAKAGE_DIR)/leakage_$$corner.log scripts/report_leakage.tcl > /dev/null 2>&1; \
 	      echo $$? > $(LEAKAGE_DIR)/leakage_$$corner.rc ) & \
 	done; wait; \
 	failed=0; for corner in $(LEAKAGE_CORNERS); do \
@@ -193,4 +193,9 @@ report-leakage: $(CHECK_DEF) scripts/report_leakage.tcl scripts/report_slvt_unit
 	    > $(LEAKAGE_DIR)/slvt_units.log 2>&1; rc=$$?; \
 	cat $(LEAKAGE_DIR)/slvt_units.log; if [ $$rc -eq 0 ]; then cat $(LEAKAGE_DIR)/slvt_units.rst; fi; \
 	( $(call check_verdict,$(LEAKAGE_DIR)/slvt_units.log,report_slvt_units: PASS,SLVT share by unit) ) || failed=1; \
+	python3 scripts/count_units.py --netlist $(NETLIST) --def $(CHECK_DEF) --lef $(UNIT_LEFS) \
+	    $(foreach corner,$(LEAKAGE_CORNERS),--leakage $(corner)=$(LEAKAGE_DIR)/instances_$(corner).txt) \
+	    > $(LEAKAGE_DIR)/units.txt 2>&1; rc=$$?; \
+	sed -n '/^leakage by unit/,/^leakage total/p' $(LEAKAGE_DIR)/units.txt; \
+	if [ $$rc -ne 0 ]; then tail -3 $(LEAKAGE_DIR)/units.txt; echo "FAIL leakage by unit"; failed=1; fi; \
 	exit $$failed

@@ -19,7 +19,7 @@ export FLOW_GRADE_SETTINGS
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_GRADE_SETTINGS)
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_PLACE := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
-FLOW_CTS := $(FLOW_COMMON) flow/cts.tcl flow/report.tcl
+FLOW_CTS := $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/scan_trace.tcl flow/report.tcl
 FLOW_GRT := $(FLOW_COMMON) flow/global_route.tcl flow/report.tcl
 FLOW_ROUTE := $(FLOW_COMMON) flow/route.tcl flow/route_checks.tcl flow/report.tcl
 
@@ -358,8 +358,9 @@ grade-views-commit: grade-views
 grade-function: $(GRADE_DESIGN)
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(GRADE_SIGNOFF)_function
 
-# Landing: the grade's layout with its gates, the early sign-off, the floorplan check and the routed netlist's proof.
-ci-grade: grade-check-flow grade-check-floorplan grade-early grade-equiv
+# Landing: the grade's layout with its gates, the early sign-off, the floorplan and chain-order checks on its chain
+# report, and the routed netlist's proof.
+ci-grade: grade-check-flow grade-check-floorplan grade-check-scan-order grade-early grade-equiv
 
 # The grade's sign-off, own checks and hand-off, on its own folder and after the releases'.
 signoff-grade: grade-views

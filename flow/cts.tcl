@@ -43,6 +43,11 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
 
+# SCAN ORDER ALONG THE TREE
+if {[info exists scan_restitch] && $scan_restitch} {
+    source flow/scan_restitch.tcl
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

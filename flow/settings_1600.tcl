@@ -36,6 +36,11 @@ set hold_margin [expr {$hold_signoff_margin + $hold_flow_gap}]
 # tree buffers, and 17 buffer inputs reached 61 to 65 ps of slew at SS against the 60 ps limit (registers 34 ps).
 set clock_buffer_distance 75   ;# um between two cells of the tree
 
+# SCAN
+# Placement orders the chains before the tree exists, and on the first grade layout 8,475 of the 12,697 hold buffers
+# led to scan inputs alone. The tree stage orders the core_clk flops again along the built tree, before hold repair.
+set scan_restitch 1
+
 # LAST STAGE
 # Make ends the grade's flow, and takes its views, at this stage.
 set flow_final 7_eco

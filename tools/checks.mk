@@ -22,12 +22,13 @@ CHECK_OPENROAD = openroad -exit -no_splash -no_init
 check_verdict = if [ $$rc -eq 0 ] && grep -qx "$(2)" $(1); then echo "PASS $(3)"; else \
 	echo "FAIL $(3) (exit $$rc, see $(1))"; exit 1; fi
 
-.PHONY: checks check-clock check-clock-slew check-slvt check-floorplan-route check-scan check-reset-x report-noise-floor check-hold-gap
+.PHONY: checks check-clock check-clock-slew check-slvt check-floorplan-route check-scan check-scan-order check-reset-x \
+    report-noise-floor check-hold-gap
 
 # The floorplan check of the placed layout stays with the flow targets, since its prerequisite can start a build.
 checks:
-	@$(MAKE) --no-print-directory -k check-clock check-clock-slew check-slvt check-floorplan-route check-scan check-reset-x \
-	    report-noise-floor check-hold-gap
+	@$(MAKE) --no-print-directory -k check-clock check-clock-slew check-slvt check-floorplan-route check-scan \
+	    check-scan-order check-reset-x report-noise-floor check-hold-gap
 
 # PARASITICS
 $(CHECK_SPEF): $(CHECK_DEF) scripts/check_extract.tcl
@@ -120,6 +121,18 @@ check-scan: $(CHECK_SCAN_DIR)/scan_shift.vvp $(CHECK_CHAIN_REPORT) scripts/check
 	    grep -h '^SCAN' $(CHECK_SCAN_DIR)/sim.log | head -40; \
 	    if grep -q 'SCAN FAIL\|SCAN ERROR\|SCAN MISMATCH' $(CHECK_SCAN_DIR)/sim.log; then rc=1; fi; \
 	    $(call check_verdict,$(CHECK_SCAN_DIR)/sim.log,SCAN PASS,check-scan)
+
+# SCAN ORDER OF THE FINAL LAYOUT
+# The chains are traced in the final layout and must run through the chain report's flops in its order.
+CHECK_SCAN_ORDER_DIR = $(CHECK_DIR)/scan_order
+
+check-scan-order: $(CHECK_DEF) $(CHECK_CHAIN_REPORT) scripts/check_scan_order.tcl flow/scan_trace.tcl
+	@mkdir -p $(CHECK_SCAN_ORDER_DIR)
+	@CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_DEF) CHECK_CHAIN_REPORT=$(CHECK_CHAIN_REPORT) \
+	    CHECK_SCAN_TRACE=$(CHECK_SCAN_ORDER_DIR)/scan_chains.txt CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS) \
+	    $(CHECK_OPENROAD) -threads 1 -log $(CHECK_SCAN_ORDER_DIR)/check.log scripts/check_scan_order.tcl > /dev/null 2>&1; \
+	    rc=$$?; grep -h '^check_scan_order' $(CHECK_SCAN_ORDER_DIR)/check.log; \
+	    $(call check_verdict,$(CHECK_SCAN_ORDER_DIR)/check.log,check_scan_order: PASS,check-scan-order)
 
 # RESET FROM UNKNOWN STATE (poppy, four states, on the RTL)
 CHECK_RESET_X_DIR = $(CHECK_DIR)/reset_x

@@ -22,7 +22,7 @@ HANDOFF_DEF := $(abspath $(BUILD)/$(FINAL).def)
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
-    $(HANDOFF_SDCS)
+    $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 
 define run_handoff
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -43,6 +43,12 @@ handoff: handoff-views scripts/check_handoff.py
 	    --settings flow/settings.tcl > $(HANDOFF_DIR)/check.txt; \
 	    status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status
 	@$(MAKE) --no-print-directory handoff-check-sdc
+
+# Test hand-off: the chain report that the scan checks read, once the final layout is seen to hold its order.
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(CHECK_CHAIN_REPORT) $(HANDOFF_DEF)
+	@$(MAKE) --no-print-directory check-scan-order
+	@mkdir -p $(@D)
+	cp $(CHECK_CHAIN_REPORT) $@
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)

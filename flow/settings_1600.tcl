@@ -42,5 +42,5 @@ set clock_buffer_distance 75   ;# um between two cells of the tree
 set scan_restitch 1
 
 # LAST STAGE
-# Make ends the grade's flow, and takes its views, at this stage.
-set flow_final 7_eco
+# The grade's flow ends with the leakage recovery on the repaired database, and make takes its views there.
+set flow_final 8_recover

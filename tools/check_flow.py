@@ -10,6 +10,7 @@ DROPPED = re.compile(r"STA-3294|\bis dropped\b|\bnot found\b|matches nothing")
 SLACK = r"^FLOW {}: setup WNS (-?[\d.]+) ps, TNS (-?[\d.]+) ps, hold WNS (-?[\d.]+) ps"
 UNROUTED = r"^FLOW {}: unrouted nets (\d+)"
 ECO_COPY = "nothing to repair"
+ROUTED_AT = r"^FLOW {}: routing as (\w+) left it"
 ROUTER_VIOLATIONS = re.compile(r"Number of violations = (\d+)")
 GRID_CONNECTED = re.compile(r"PSM-0040\] All shapes on net (\w+) are connected")
 
@@ -70,6 +71,14 @@ def main():
     # ROUTING, GRID AND SLACK
     route_log = need(build / "logs" / f"{stage}.log")
     violations = [int(count) for count in ROUTER_VIOLATIONS.findall(route_log)]
+    # A stage that swaps masters of equal footprint keeps the wires of the stage it names, and its router count.
+    routed_at = re.search(ROUTED_AT.format(stage), route_log, re.M)
+    if not violations and routed_at:
+        earlier = routed_at.group(1)
+        earlier_log = need(build / "logs" / f"{earlier}.log")
+        if ECO_COPY in earlier_log:
+            earlier_log = need(build / "logs" / "6_route.log")
+        violations = [int(count) for count in ROUTER_VIOLATIONS.findall(earlier_log)]
     slack = unrouted = None
     for line in route_log.splitlines():
         if flow_slack.match(line):

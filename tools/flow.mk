@@ -62,6 +62,19 @@ $(BUILD)/7_eco.odb: export FLOW_ECO_HOLD_MARGIN = $(ECO_HOLD_MARGIN)
 $(BUILD)/7_eco.odb: $(BUILD)/stamps/eco
 	$(call run_stage,eco,7_eco)
 
+# LEAKAGE RECOVERY ON THE REPAIRED DESIGN (laypnr)
+# A grade's settings may end its flow here; release 1.0's layout ends at the ECO.
+FLOW_RECOVER := $(FLOW_COMMON) flow/recover.tcl flow/route_checks.tcl flow/report.tcl
+
+.PHONY: recover
+recover: $(BUILD)/8_recover.odb
+
+$(BUILD)/stamps/recover: $(BUILD)/7_eco.odb FORCE
+	$(call inputs_stamp,$(BUILD)/7_eco.odb $(SDC) $(FLOW_RECOVER) tools/flow.mk,$(PNR_SETTINGS))
+
+$(BUILD)/8_recover.odb: $(BUILD)/stamps/recover
+	$(call run_stage,recover,8_recover)
+
 # LAYOUT PICTURE (OpenROAD, since laypnr draws none)
 PICTURE_STAGE ?= $(FINAL)
 PICTURE_WIDTH ?= 560

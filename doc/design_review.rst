@@ -314,3 +314,76 @@ records "1.6 GHz grade").
        threshold swaps, which add no area.
      - floorplan stop, ``check-floorplan``, ``check-slvt`` on the grade
      - passes
+
+
+Release 1.3 plan
+================
+
+The plan of release 1.3 (the 1.6 GHz grade laid out again with its hold
+buffers and leakage recovered at their causes) was read before it was
+built and gave cases P1 to P4. Each fix is in the flow that was then built.
+The status is that of the grade's whole sign-off and of the project's own
+checks on release 1.3's layout (run records 023 to 026).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A recovery that swaps every SLVT cell with positive slack back to
+       LVT at once slows whole paths together. The recursion's self-loop
+       would fall near -80 ps at SS, and the Doppler (+29.2 ps) and
+       interpolator (+30.0 ps) paths would fail the same way.
+     - high
+     - The recovery stage changes one cell at a time, most slack first,
+       times again after each change and takes it back when a path
+       through the cell falls below the 20 ps setup margin, when a slack
+       of the cell or of the cells driving it falls below the lesser of its
+       value before and the margin, or when the design's worst slack in any
+       corner falls below its floor. The cells in the fan-in of the level
+       registers and ``keep`` keep their threshold.
+     - the stage's own floors, the grade's sign-off timing,
+       ``report-noise-floor`` (run record 025)
+     - passes
+   * - P2
+     - Swapping clock gates, tree buffers or the lockup latch after the tree
+       was balanced and hold was repaired moves clock arrivals, so skew and
+       the hold repair no longer hold.
+     - high
+     - The stage leaves every clock gate, every cell that drives a clock
+       net and the lockup latch as built.
+     - ``check-clock`` and ``check-clock-slew`` on the recovered layout
+       (run record 025)
+     - passes
+   * - P3
+     - A re-stitch by equal nominal clock arrival leaves the 5% OCV on the
+       unshared branches and the hold uncertainty. On a 197 ps tree at FF
+       that costs up to about 19 ps, so such shift paths still need hold
+       buffers.
+     - medium
+     - The next flop of a chain is chosen by the shift path's estimated FF
+       hold slack with early and late arrivals from the timer, the 8 ps
+       uncertainty and the common-path credit at the deepest shared tree
+       cell: a flop on the same leaf buffer first, then one under the same
+       parent.
+     - the re-stitch's own figures and the hold buffers by class at the tree
+       stage (run record 024)
+     - passes
+   * - P4
+     - The checks and the test hand-off read the chain order written at
+       placement, which the re-stitch replaces, so they would pass on an
+       order that the netlist no longer has.
+     - high
+     - The tree stage writes the one chain report, traced from the
+       database after the re-stitch. The floorplan check, the scan shift
+       simulation and the hand-off read it, and ``check-scan-order`` traces
+       the chains in the final layout and compares them with it.
+     - ``check-scan-order`` (seen failing on placement's report against
+       the re-stitched layout), ``check-scan``, ``check-floorplan``
+     - passes

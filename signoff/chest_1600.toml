@@ -2,16 +2,17 @@ include = "signoff/chest_1600.limits.toml"
 design = "build/chest_1600/design.json"
 patience = 3
 
-# Release 1.2, the 1.6 GHz grade: release 1.1's function implemented again at a 0.625 ns core clock in release 1.0's
-# outline and pins. The design description is release 1.1's patched copy with core_clk at the grade's period, which
-# make grade-src writes (scripts/grade_design.py); the grade's own constraints are chosen here and by the build.
+# The 1.6 GHz grade, release 1.3: release 1.1's function implemented again at a 0.625 ns core clock in release 1.0's
+# outline and pins, its flow ending with the leakage recovery. Release 1.2 is built from its own commit. The design
+# description is release 1.1's patched copy with core_clk at the grade's period, which make grade-src writes
+# (scripts/grade_design.py); the grade's own constraints are chosen here and by the build.
 # An experiment's layout is judged with -D build=build/NAME.
 [vars]
 build = "build/chest_1600"
 
 [files]
 synth = "$build/synth/chest.v"
-def = "$build/7_eco.def"
+def = "$build/8_recover.def"
 gds = "$build/6_final.gds"
 
 # MODES
@@ -80,5 +81,5 @@ committed = "views/chest.lef"
 built = "$build/handoff/chest.lef"
 
 [[rebuilt]]
-committed = "views/release_1_2/chest_*.lib"
+committed = "views/release_1_3/chest_*.lib"
 built = "$build/handoff/chest_*.lib"

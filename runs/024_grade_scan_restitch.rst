@@ -1,5 +1,5 @@
 024 1.6 GHz grade: scan chains stitched along the tree
-=====================================================
+======================================================
 
 With the hold allowance by class (record 023), 4,552 of the 6,865 hold buffers still led to
 scan inputs alone. Placement stitches the chains before the tree exists, in strips by x and

@@ -50,6 +50,175 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 # Only ends under the margin get buffers; by default hold repair also pads ends that just meet it.
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+
+# HOLD DELAY OFF SETUP TAILS
+# Hold repair pads an endpoint at its D pin, so a short path that shares the tail of a setup-critical path puts its
+# delay on that path too. Where the settings ask for it, such a chain of hold buffers is taken out and delay cells go
+# in on the hold path's own branch instead, as near its start as setup allows. Each endpoint is kept or undone whole.
+# The edited nets have no wires, so the timer estimates them while every other net keeps its extracted parasitics.
+if {[info exists eco_hold_off_tail] && $eco_hold_off_tail} {
+    set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set tail_cell_limit 4          ;# delay cells per endpoint
+    # Delay cells are timed here before they are legalized and routed, so their load pins keep this much setup slack
+    # over the margin. On the grade a delay cell in the crowded port column moved 3.4 um and lost 6 ps once routed.
+    set tail_setup_guard 10        ;# ps
+
+    proc path_pins {pin min_max corner} {
+        set ends [find_timing_paths -path_delay $min_max -corner $corner -to $pin]
+        if {[llength $ends] == 0} { return {} }
+        set pins {}
+        foreach point [[lindex $ends 0] points] { lappend pins [$point pin] }
+        return $pins
+    }
+
+    proc end_slack {pin min_max corner} {
+        set ends [find_timing_paths -path_delay $min_max -corner $corner -to $pin]
+        if {[llength $ends] == 0} { return 1e30 }
+        return [expr {[[lindex $ends 0] slack] * 1e12}]
+    }
+
+    proc setup_at {pin} {
+        return [expr {[sta::Pin_slack $pin max] * 1e12}]
+    }
+
+    # Worst slack over both corners of every endpoint under the floor, in ps.
+    proc slacks_below {min_max floor} {
+        set slacks [dict create]
+        foreach end [find_timing_paths -path_delay $min_max -slack_max $floor -group_path_count 100000 \
+            -endpoint_path_count 1] {
+            set name [get_full_name [$end pin]]
+            set slack [expr {[$end slack] * 1e12}]
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} { dict set slacks $name $slack }
+        }
+        return $slacks
+    }
+
+    # Endpoints now under the floor that were above it, or that lost slack under it.
+    proc slack_losses {before min_max floor} {
+        set losses {}
+        dict for {name slack} [slacks_below $min_max $floor] {
+            set old [expr {[dict exists $before $name] ? [dict get $before $name] : $floor}]
+            if {$slack < min($old, $floor)} { lappend losses $name }
+        }
+        return $losses
+    }
+
+    # Hold buffers that drive the endpoint one after another, each with a single load.
+    proc tail_chain {pins} {
+        set chain {}
+        for {set index [expr {[llength $pins] - 2}]} {$index >= 1} {incr index -2} {
+            set output [sta::sta_to_db_pin [lindex $pins $index]]
+            if {$output eq "NULL"} break
+            set inst [$output getInst]
+            set net [$output getNet]
+            if {![regexp {^hold[0-9]+$} [$inst getName]] || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} break
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
+            if {[get_full_name [lindex $pins [expr {$index - 1}]]] ne "[$inst getName]/A"} break
+            lappend chain [$inst getName]
+        }
+        return $chain
+    }
+
+    report_corners "tail before"
+    set tail_ends {}
+    foreach end [find_timing_paths -path_delay max -corner ss -slack_max $setup_margin -group_path_count 100000 \
+        -endpoint_path_count 1] {
+        lappend tail_ends [get_full_name [$end pin]]
+    }
+    set tail_kept 0
+    set tail_treated 0
+    set tail_removed 0
+    set tail_inserted 0
+    foreach end_name $tail_ends {
+        set end_pin [get_pins $end_name]
+        set chain [tail_chain [path_pins $end_pin max ss]]
+        if {[llength $chain] == 0} continue
+        incr tail_treated
+        set setup_before [end_slack $end_pin max ss]
+        set hold_before [end_slack $end_pin min ff]
+        set setup_floor [slacks_below max $setup_margin]
+        set hold_floor [slacks_below min $hold_margin]
+        set chain_masters {}
+        foreach name $chain { lappend chain_masters "$name [[[$block findInst $name] getMaster] getName]" }
+
+        odb::dbDatabase_beginEco $block
+        # A name list that is empty or matches nothing would take out every buffer, the clock tree's too.
+        remove_buffers $chain
+        foreach name $chain {
+            if {[$block findInst $name] ne "NULL"} { error "hold buffer $name is still in place" }
+        }
+
+        # Delay cells go in at the first load pin off the setup path that keeps the setup margin and guard, until
+        # the endpoint's FF hold slack reaches the hold margin.
+        set pin_floor [expr {$setup_margin + $tail_setup_guard}]
+        set inserted {}
+        set refused {}
+        while {[end_slack $end_pin min ff] < $hold_margin && [llength $inserted] < $tail_cell_limit} {
+            set setup_pins {}
+            foreach pin [path_pins $end_pin max ss] { lappend setup_pins [get_full_name $pin] }
+            set placed 0
+            foreach pin [lrange [path_pins $end_pin min ff] 0 end-1] {
+                set name [get_full_name $pin]
+                if {[get_property $pin direction] ne "input" || [sta::Pin_is_top_level_port $pin]} continue
+                if {$name in $setup_pins || $name in $refused} continue
+                if {[setup_at $pin] < $pin_floor} {
+                    lappend refused $name
+                    continue
+                }
+                set cell [get_full_name [insert_buffer -load_pins $pin -buffer_cell [lindex $delay_cells 0] \
+                    -buffer_name hold_tail -net_name hold_tail]]
+                if {[setup_at $pin] < $pin_floor} {
+                    remove_buffers [list $cell]
+                    lappend refused $name
+                    continue
+                }
+                set master [lindex $delay_cells 0]
+                foreach larger [lrange $delay_cells 1 end] {
+                    if {[end_slack $end_pin min ff] >= $hold_margin} break
+                    replace_cell $cell $larger
+                    if {[setup_at $pin] < $pin_floor} {
+                        replace_cell $cell $master
+                        break
+                    }
+                    set master $larger
+                }
+                lappend inserted "$cell $master $name"
+                set placed 1
+                break
+            }
+            if {!$placed} break
+        }
+
+        # The endpoint gains setup slack, and no endpoint falls under the lesser of its slack before and the margin.
+        set setup_after [end_slack $end_pin max ss]
+        set hold_after [end_slack $end_pin min ff]
+        set verdict kept
+        if {$setup_after <= $setup_before} {
+            set verdict "undone, setup"
+        } elseif {[llength [set losses [slack_losses $setup_floor max $setup_margin]]]} {
+            set verdict "undone, setup at [llength $losses] endpoints"
+        } elseif {[llength [set losses [slack_losses $hold_floor min $hold_margin]]]} {
+            set verdict "undone, hold at [llength $losses] endpoints"
+        }
+        if {$verdict eq "kept"} {
+            odb::dbDatabase_endEco $block
+            incr tail_kept
+            incr tail_removed [llength $chain]
+            incr tail_inserted [llength $inserted]
+        } else {
+            odb::dbDatabase_undoEco $block
+        }
+        puts [format "FLOW 7_eco tail %s: %s; setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
+            $end_name $verdict $setup_before $setup_after $hold_before $hold_after]
+        puts "FLOW 7_eco tail removed: [join $chain_masters {, }]"
+        puts "FLOW 7_eco tail inserted: [join $inserted {, }]"
+    }
+    puts [format "FLOW 7_eco tail: %d endpoints under the setup margin, %d with hold buffers on their tail, %d kept;\
+        %d buffers removed, %d delay cells inserted" [llength $tail_ends] $tail_treated $tail_kept $tail_removed \
+        $tail_inserted]
+    report_corners "tail after"
+}
+
 set repaired [cell_states]
 
 set added {}

@@ -41,6 +41,12 @@ set clock_buffer_distance 75   ;# um between two cells of the tree
 # led to scan inputs alone. The tree stage orders the core_clk flops again along the built tree, before hold repair.
 set scan_restitch 1
 
+# HOLD DELAY OFF SETUP TAILS
+# On the grade's layout the worst setup path ended in three hold buffers (76 ps at SS) that hold repair had put on
+# the register's D pin for a short port path through the same adder. The ECO stage moves such delay onto the hold
+# path's own branch.
+set eco_hold_off_tail 1
+
 # LAST STAGE
 # The grade's flow ends with the leakage recovery on the repaired database, and make takes its views there.
 set flow_final 8_recover

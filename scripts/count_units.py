@@ -43,7 +43,7 @@ PLAN = [
 # Cells that the layout adds, by instance name, and the physical cells that are never counted.
 ADDED = [
     ("clock tree buffers", r"clkbuf_"),
-    ("hold buffers", r"hold\d+$"),
+    ("hold buffers", r"hold(_tail)?\d+$"),
     ("repair buffers", r"(rebuffer|split|load_slew)\d+$"),
     ("port buffers", r"(input|output)\d+$|scan_mode_port_buffer"),
     ("scan lockup latch", r"scan_lockup_\d+$"),

@@ -16,19 +16,19 @@ chest,timed_endpoints,64745
 chest,wire_length_um,482010
 chest_1600,bench_est_bubble_cycles,0
 chest_1600,bench_rs_latency_cycles,12358
-chest_1600,cell_area_um2,13428.2
+chest_1600,cell_area_um2,12802.3
 chest_1600,core_area_um2,40422.8
 chest_1600,die_area_um2,42214.3
 chest_1600,excepted_endpoints,4839
 chest_1600,exceptions,19
-chest_1600,hold_slack_ns,0.014489
+chest_1600,hold_slack_ns,0.011679
 chest_1600,max_delays_ns,18.125
 chest_1600,period_ns,0.625
-chest_1600,power_mw,138.303
-chest_1600,setup_slack_ns,0.017411
+chest_1600,power_mw,137.905
+chest_1600,setup_slack_ns,0.019874
 chest_1600,synth_cells,66942
 chest_1600,timed_endpoints,64917
-chest_1600,wire_length_um,501373
+chest_1600,wire_length_um,495147
 chest_eco,bench_est_bubble_cycles,0
 chest_eco,bench_rs_latency_cycles,12358
 chest_eco,cell_area_um2,13011.1

@@ -89,6 +89,132 @@ drop (both estimates, section "Power"). The registers behave as in the interface
 software for release 1.0 that writes 0 to DENOISE bit 24 runs unchanged, since KEEP_ALL
 resets to 0 and 0x0024 read 0 before.
 
+Release 1.3: the grade with hold buffers and leakage recovered
+==============================================================
+
+Release 1.3 is the 1.6 GHz grade laid out again (release note, section "Release 1.3"). It is a
+drop-in for release 1.2 and for releases 1.0 and 1.1: the same die, ports, pin order, abstract
+and constraints' budgets. Every figure of this section is from its layout
+(``build/chest_1600``, stage ``8_recover``, commit fb7278f): its whole sign-off, ``make
+grade-checks``, ``make grade-handoff``, ``make grade-report-leakage`` and ``make
+grade-unit-counts`` (run records 025 and 026). To move a top level from release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3
+   * - abstract LEF, pin order
+     - unchanged: keep ``views/chest.lef``
+   * - GDS, netlist, SPEF, stand-alone constraints
+     - replace with the files of ``make grade-handoff`` in ``build/chest_1600/handoff/``
+   * - Liberty, SS, TT and FF
+     - replace with ``views/release_1_3/chest_*.lib``
+   * - scan chain order
+     - replace with ``build/chest_1600/handoff/chest_scan_chains.txt``, and make the test
+       patterns again
+
+Timing: setup +19.9 ps and hold +11.7 ps at sign-off. The worst setup paths are port paths
+from ``est_ready`` into the egress and from ``pilot_symbol`` into the ingress (+19.9 to
++21.0 ps), then the ingress, interpolator, denoiser, Doppler and butterfly paths at +21.1 to
++23.1 ps.
+
+Clock figures from the own clock check, with the constraints' BUFx4 driver on the port; the
+tree is built as in release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest sink
+     - skew, registers
+     - skew, all sinks
+     - worst slew at a tree pin
+   * - SS
+     - 336.2 ps
+     - 30.3 ps
+     - 41.0 ps
+     - 47.5 ps
+   * - TT
+     - 245.9 ps
+     - 21.4 ps
+     - 29.3 ps
+     - 34.8 ps
+   * - FF
+     - 196.1 ps
+     - 19.4 ps
+     - 24.3 ps
+     - 29.7 ps
+
+The sign-off's mean arrival at SS is 305.5 ps, its skew 27.6 ps.
+
+Scan: 16 chains of 957 flops (chains 0 to 8) and 956 (chains 9 to 15), as in release 1.2,
+ordered again along the clock tree. Chain 15 starts with the 88 ``cfg_clk`` flops and hands
+over through ``scan_lockup_15`` as before. ``make check-scan-order`` traces the chains in the
+final layout and compares them with the chain report, which is the file handed off.
+
+Power and leakage: 137.9 mW at TT over the workload (release 1.2: 138.3 mW) and 1.35% of IR
+drop, both estimates. Standard-cell leakage from ``make report-leakage`` on each layout, at
+duty 0.5 on the pins that the constraints leave free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - release 1.1
+     - release 1.2
+     - release 1.3
+   * - TT
+     - 139.1 uW
+     - 204.9 uW (SLVT 121.4)
+     - 115.0 uW (LVT 91.3, SLVT 23.7)
+   * - SS
+     - 1,174.7 uW
+     - 1,562.0 uW (SLVT 745.1)
+     - 1,039.0 uW (LVT 893.4, SLVT 145.6)
+
+Leakage at TT and SLVT share by unit, release 1.3 (``make report-leakage``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - leakage at TT
+     - SLVT share
+   * - interpolators
+     - 30.2 uW
+     - 2.2% of 20,050
+   * - butterflies
+     - 16.6 uW
+     - 1.3% of 14,580
+   * - Doppler
+     - 14.4 uW
+     - 2.2% of 10,854
+   * - denoiser
+     - 7.6 uW
+     - 1.8% of 5,492
+   * - registers
+     - 6.3 uW
+     - 0.5% of 3,759
+   * - clock gates
+     - 6.0 uW
+     - 16.5% of 672
+   * - output pass control
+     - 5.7 uW
+     - 2.8% of 2,088
+   * - ingress and Gold generator
+     - 5.6 uW
+     - 5.0% of 3,077
+   * - transform control and operands
+     - 5.0 uW
+     - 0.0% of 3,244
+   * - noise floor
+     - 2.9 uW
+     - 17.4% of 1,269
+   * - other units, clock tree
+     - 14.7 uW
+     - 0.4% of 10,538
+
 Release 1.2: 1.6 GHz grade
 ==========================
 

@@ -2,6 +2,76 @@
 Muskoka-CHEST releases
 ======================
 
+Release 1.3
+===========
+
+Release 1.3 replaces release 1.2 as the 1.6 GHz grade that an integrator takes. Its function,
+registers, ports, constraints and throughput are release 1.2's, and it is a drop-in for it:
+the same die, pins, pin order and abstract. It is a new layout of release 1.1's sources at
+0.625 ns that carries 2,892 hold buffers instead of 12,697 and 115.0 uW of standard-cell
+leakage at TT instead of 204.9 uW (1,039.0 against 1,562.0 uW at SS).
+
+What changed from release 1.2 is the grade's flow, switched by its settings file so that
+releases 1.0 and 1.1 rebuild byte for byte:
+
+- Port inputs keep an 8 ps hold allowance for the flow's reading of them, and every other
+  endpoint release 1.0's 2.5 ps (run record 023).
+- The tree stage stitches the scan chains again along the built tree, before hold repair, and
+  writes the one chain report that the checks and the test hand-off read (run record 024).
+- The ECO stage moves hold delay off the tail of a setup-critical path, and a last stage swaps
+  SLVT cells back to LVT one at a time under the setup margin (run record 025).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3
+   * - GDS, netlist, SPEF
+     - new: ``build/chest_1600/handoff/`` after ``make grade-handoff``; the SPEF comes from
+       sign-off's extractor and rules
+   * - abstract LEF and pin order
+     - unchanged: ``views/chest.lef``, which the grade's sign-off compares with the LEF that
+       the layout gives
+   * - Liberty, SS, TT and FF
+     - new: ``views/release_1_3/chest_*.lib``, written by ``make grade-views-commit``
+   * - constraints, per mode and corner
+     - new files from ``make grade-handoff`` (``chest_MODE_CORNER.sdc``), with the same
+       budgets as release 1.2's and the reference registers of the new layout
+   * - scan chains (test hand-off)
+     - new: ``build/chest_1600/handoff/chest_scan_chains.txt``, the chain report that the
+       final layout is checked against; the lengths are release 1.2's (957 and 956 flops) but
+       the order differs, so test patterns must be made again
+
+Figures and known limits
+------------------------
+
+The grade's whole sign-off on the layout of commit fb7278f gave setup +19.9 ps and hold
++11.7 ps at 0.625 ns, clock insertion 305.5 ps and skew 27.6 ps, IR drop 1.35% and 137.9 mW
+(estimates), 75,623 cells, 65.1% utilization routed and 2.1% SLVT (run records 023 to 026,
+with a table against release 1.2). Release 1.2's known limits hold, apart from the global hold
+allowance. Further:
+
+- The recovery spends slack down to the flow's 20 ps setup margin, so the worst internal
+  paths are now +21 to +23 ps at sign-off; a later ECO on this layout has less room than on
+  release 1.2's.
+- The clock gates and the recursion's fan-in keep their SLVT cells, and no cell was downsized.
+
+Rebuilding release 1.3
+----------------------
+
+From a clean checkout of the release 1.3 commit (see the README), with the tools of
+``tools/README.rst`` installed and the machine's ``signoff`` command on the path:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/chest_1600.toml --release --out build/signoff/release_1_3
+
+``make signoff`` builds and signs off releases 1.0 and 1.1, then lays the grade out in
+``build/chest_1600`` through the recovery stage, builds its views, runs its whole sign-off,
+the own checks on its layout and ``make grade-handoff``. The grade alone is ``make grade-gds
+signoff-grade``.
+
 Release 1.2
 ===========
 
@@ -53,7 +123,7 @@ limits hold for the grade too. Further:
 Rebuilding release 1.2
 ----------------------
 
-From a clean checkout of the release 1.2 commit (see the README), with the tools of
+Release 1.2 is commit c5124e6. From a clean checkout of it, with the tools of
 ``tools/README.rst`` installed and the machine's ``signoff`` command on the path:
 
 .. code-block:: sh

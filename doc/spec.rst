@@ -1063,6 +1063,12 @@ holds as above except the core clock's period, and the SRAM power for IR
 analysis scales with the access rate (3.4 mW per 256x64 and 5.7 mW per
 256x128).
 
+Release 1.3 is the same grade laid out again with the same constraints and
+limits. Only its flow changes: port inputs keep their own hold allowance,
+the scan chains are ordered along the built clock tree, and a last stage
+swaps SLVT cells back to LVT under the setup margin (release note, section
+"Release 1.3").
+
 The grade has its own constraint files for both modes. The period is set
 once, and every bound that equals or follows from it is derived there.
 Release 1.0's constraint files are unchanged, and each build picks its own.

@@ -240,3 +240,43 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 13,428
      - Release 1.2: the 1.6 GHz grade signed off
+   * - 023
+     - df57f45
+     - grade's ECO stage, sign-off timing only, hold-gap check
+     - +22.2
+     - 0
+     - +11.6
+     - not kept
+     - 0
+     - -
+     - 1.6 GHz grade: hold allowance by class
+   * - 024
+     - 51f5dad
+     - grade's ECO stage, sign-off timing only
+     - +13.4
+     - 0
+     - +11.7
+     - 5
+     - 0
+     - -
+     - 1.6 GHz grade: scan chains stitched along the tree
+   * - 025
+     - fb7278f
+     - grade's recovery stage, whole sign-off, own checks
+     - +19.9
+     - 0
+     - +11.7
+     - 5
+     - 0
+     - 12,802
+     - 1.6 GHz grade: leakage recovery on the repaired database
+   * - 026
+     - fb7278f, clean checkout of 47e4bde
+     - release 1.3: whole sign-off, own checks, hand-off; make signoff from a clean checkout
+     - +19.9
+     - 0
+     - +11.7
+     - 5
+     - 0
+     - 12,802
+     - Release 1.3: the grade with hold buffers and leakage recovered

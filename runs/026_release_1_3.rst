@@ -37,7 +37,14 @@ Own checks on the layout::
    noise floor SS, into the level registers: worst setup slack 46.6 ps, u_denoise.s_q[0] to floor_q[27]; loop 51.4 ps; keep 73.8 ps; skew 18.5 ps over 154
    hold_gap internal: largest excess +1.1 ps within 2.5 ps; port input: +1.1 ps within 8.0 ps
 
-Hand-off: HANDOFF_PLACEHOLDER
+Hand-off (``make grade-handoff``): the LEF equals ``views/chest.lef`` and holds the interface's
+pin order (``check_handoff: pass``); the chain report passed ``check-scan-order`` and was copied
+into the hand-off as ``chest_scan_chains.txt``; the stand-alone constraints, each loaded alone
+with the hand-off SPEF, give sign-off's port slacks again::
+
+   func SS: 822 port paths of the sign-off, 822 found, largest difference 0.03 ps; worst setup 19.9 ps against 19.9 ps
+   func FF: 805 port paths of the sign-off, 805 found, largest difference 0.02 ps; worst hold 17.9 ps against 17.9 ps
+   check_handoff_sdc: PASS
 
 Before and after
 ----------------

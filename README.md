@@ -77,7 +77,7 @@ self-loop, while the shift select's paths into the level registers had less slac
 | scan | 16 chains within one | 954 and 953 flops, every chain shifts | 957 and 956 flops | 957 and 956 flops, every chain shifts | 957 and 956 flops, stitched along the tree, every chain shifts |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 | 29 of 30 / 19 of 20 |
 | coverage, lines / branches | 90% / 90% | 99.5% / 98.5% | 99.5% / 98.5% | 99.5% / 98.5% | 99.5% / 98.5% |
-| hand-off views | equal to a rebuild | LEF and Liberty equal; constraints within 13.0 ps of sign-off (tolerance 14.2 ps) | LEF equal to 1.0's; own Liberty in `views/release_1_1/`; constraints within 12.9 ps | LEF equal to 1.0's; own Liberty in `views/release_1_2/`; constraints within 0.05 ps (tolerance 12.5 ps) | LEF equal to 1.0's; own Liberty in `views/release_1_3/`; constraints within TOL |
+| hand-off views | equal to a rebuild | LEF and Liberty equal; constraints within 13.0 ps of sign-off (tolerance 14.2 ps) | LEF equal to 1.0's; own Liberty in `views/release_1_1/`; constraints within 12.9 ps | LEF equal to 1.0's; own Liberty in `views/release_1_2/`; constraints within 0.05 ps (tolerance 12.5 ps) | LEF equal to 1.0's; own Liberty in `views/release_1_3/`; constraints within 0.04 ps (tolerance 12.5 ps); checked chain report |
 | ECO cells added / moved / nets rerouted | 728 / 0 / 1,000 (release 1.1) | - | 238 / 0 / 495 | - | - |
 
 The ECO goals are release 1.1's own, derived in run record 017. `chest` is one flat level, so

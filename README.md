@@ -188,6 +188,6 @@ signoff`; `doc/release.rst` gives the steps.
 The test command is `make test`. CI (`.ci/run`) runs it, the sign-off function groups with
 coverage and mutants of releases 1.0 and 1.1 (the grade runs release 1.1's RTL and bench), the
 full-size flow through detailed routing and the ECO stage of release 1.0, release 1.1's ECO
-stage with its equivalence proof, and the grade's flow through the ECO stage with its gates,
-early sign-off, floorplan check and equivalence proofs. On commit d6f9bb3 it passed in a clean
-clone with an empty HOME in 23 minutes (run record 022).
+stage with its equivalence proof, and the grade's flow through the leakage recovery with its
+gates, early sign-off, floorplan and chain-order checks and equivalence proofs. On commit
+9f6b4ce it passed in a clean clone with an empty HOME in 21 minutes (run record 026).

@@ -59,7 +59,8 @@ allowance. Further:
 Rebuilding release 1.3
 ----------------------
 
-From a clean checkout of the release 1.3 commit (see the README), with the tools of
+Release 1.3 is commit 47e4bde; its layout equals that of commit fb7278f byte for byte. From a
+clean checkout of it, with the tools of
 ``tools/README.rst`` installed and the machine's ``signoff`` command on the path:
 
 .. code-block:: sh

@@ -119,7 +119,25 @@ recovery spending slack down to the flow's margin (record 025).
 Clean checkout
 --------------
 
-CLEAN_PLACEHOLDER
+A clean clone of commit 47e4bde beside the locked files, with an empty build folder, ran ``make
+signoff`` and then ``signoff run signoff/chest_1600.toml --release``::
+
+   SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS chest_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS chest_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+   figures: ... cell_area_um2=12802 ... power_mw=137.91 period_ns=0.625 setup_slack_ns=0.019874 hold_slack_ns=0.011679 ...
+   signoff run signoff/chest_1600.toml --release: SIGNOFF PASS chest_1600: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed on all three layouts (the hold-gap check with its classes: release 1.0
+and 1.1 keep 2.5 ps for both, the grade 2.5 and 8.0 ps), and ``make handoff``, ``make
+eco-handoff`` and ``make grade-handoff`` built their views and passed their checks, the chain
+report of each layout included. The clean clone's stage DEFs of the grade, release 1.0's final
+DEF and release 1.1's equal the working build's byte for byte, and its sign-off figures equal
+the recorded ones. Later commits change documents and records only.
+
+CI (``.ci/run``) passed on commit 9f6b4ce in a clean clone with an empty HOME in 1,283 s
+(21 minutes), with the grade's flow through the recovery stage, its gates, early sign-off,
+floorplan and chain-order checks and equivalence proofs.
 
 Not done or unchecked: downsizing (record 025); the ECO tail fix's loop over several
 endpoints and its undo ran only by hand; the hand-off's cut-resistance table is not checked

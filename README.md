@@ -37,16 +37,21 @@ Four releases stand (`doc/release.rst`):
   layout is that of commit 8684177 and its timing models are in `views/release_1_2/`. It
   gave SIGNOFF PASS and passed `--release` with nothing open (run record 022), and is
   rebuilt from its commit as the release note says.
-- **Release 1.3**, the grade that an integrator takes from now on, as a drop-in for release
-  1.2: the same function, constraints, die, pins, pin order and LEF, laid out again with hold
-  buffers and leakage recovered at their causes (run records 023 to 026). Its configuration
-  `signoff/chest_1600.toml` gave SIGNOFF PASS (29 checks, figures recorded) on the layout of
-  commit fb7278f, with every own check and the hand-off checks passing (run record 026).
+- **Release 1.3**, commit 47e4bde: the grade that an integrator takes from now on, as a
+  drop-in for release 1.2, with the same function, constraints, die, pins, pin order and LEF,
+  laid out again with hold buffers and leakage recovered at their causes (run records 023 to
+  026). Its configuration `signoff/chest_1600.toml` gave SIGNOFF PASS (30 checks) from a
+  clean checkout, and `signoff run signoff/chest_1600.toml --release`
+  then gave SIGNOFF PASS with nothing open (run record 026). Its layout is that of
+  commit fb7278f, byte for byte.
 
 `make signoff` rebuilds release 1.0 and signs it off, builds the ECO on its final database and
 signs that off, then builds the grade at release 1.3 from the sources and signs it off, each
-with its own checks and hand-off. The status of the clean-checkout run of release 1.3 is in
-run record 026 and the section below the table. No sign-off item is pending.
+with its own checks and hand-off. From a clean clone of commit 47e4bde with an empty build
+folder it ended with status 0: SIGNOFF PASS for `chest` (30 checks), `chest_eco` (31) and
+`chest_1600` (30), every own check and hand-off check passing on all three layouts, and the
+DEFs of releases 1.0 and 1.1 equal to their earlier builds byte for byte. Later commits change
+documents and records only. No sign-off item is pending.
 
 Release 1.0's figures are those of its release run (run record 016, commit a575674), release
 1.1's those of run record 017 (commit 7e4570c). Release 1.2's are from the grade's layout of

@@ -22,7 +22,10 @@ Sign-off
    SIGNOFF PASS chest_1600: 29 passed; not applicable: frozen, antenna, levels, faults, record
    figures: ... cell_area_um2=12802 wire_length_um=4.9515e+05 power_mw=137.91 period_ns=0.625 setup_slack_ns=0.019874 hold_slack_ns=0.011679 ...
 
-The record item wrote the figures to ``runs/signoff.csv``; the release 1.2 figures there were
+The timing models that ``make grade-views-commit`` wrote from this layout went into commit
+f75536d together with the unit count's fix (its message names only the latter); commit e10c803
+had held models from the layout before the ECO's tail fix. The record item wrote the figures to
+``runs/signoff.csv``; the release 1.2 figures there were
 replaced, and the run before it (on the layout without the ECO's tail fix) had failed only
 that item, on cell area 12,802 against the recorded 13,428 um2.
 

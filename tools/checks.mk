@@ -14,8 +14,10 @@ CHECK_SCAN_SEED ?= 1
 CHECK_RESET_X_SEED ?= 1
 CHECK_SIGNOFF ?= build/signoff/$(DESIGN)
 CHECK_HOLD_ENDS ?= 50
+# SRAMs in the layout: fourteen in the two-chain block, eight in the one-chain derivative
+CHECK_MACROS ?= 14
 CHECK_ENV = CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_THREADS=$(CHECK_THREADS) CHECK_DEF=$(CHECK_DEF) \
-	CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF)
+	CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(CHECK_SPEF) CHECK_MACROS=$(CHECK_MACROS)
 CHECK_OPENROAD = openroad -exit -no_splash -no_init
 
 # A check passes only on exit status 0 and its own PASS line; a missing line is a failure.
@@ -88,7 +90,7 @@ check-floorplan: check-floorplan-route
 check-floorplan-route: $(CHECK_DEF) scripts/check_strip_fill.py scripts/check_floorplan.py
 	@mkdir -p $(CHECK_DIR)
 	@python3 scripts/check_strip_fill.py $(CHECK_DEF) $(CHECK_DIR)/$(CHECK_STAGE)_nofill.def > $(CHECK_DIR)/floorplan_route.log 2>&1 && \
-	    python3 scripts/check_floorplan.py --def $(CHECK_DIR)/$(CHECK_STAGE)_nofill.def --settings flow/settings.tcl \
+	    python3 scripts/check_floorplan.py --def $(CHECK_DIR)/$(CHECK_STAGE)_nofill.def --settings $(FLOORPLAN_SETTINGS) \
 	    --chains $(CHECK_CHAIN_REPORT) >> $(CHECK_DIR)/floorplan_route.log 2>&1; rc=$$?; \
 	    cat $(CHECK_DIR)/floorplan_route.log; \
 	    $(call check_verdict,$(CHECK_DIR)/floorplan_route.log,check_floorplan: PASS,check-floorplan on the routed layout)
@@ -137,11 +139,14 @@ check-scan-order: $(CHECK_DEF) $(CHECK_CHAIN_REPORT) scripts/check_scan_order.tc
 # RESET FROM UNKNOWN STATE (poppy, four states, on the RTL)
 CHECK_RESET_X_DIR = $(CHECK_DIR)/reset_x
 CHECK_RESET_X_SOURCES ?= $(wildcard tb/models/*.v) $(RTL) tb/reset_x_tb.sv
+# The bench's chain count, where it is not the default two
+CHECK_RESET_X_CHAINS ?=
 
 check-reset-x: $(CHECK_RESET_X_SOURCES)
 	@mkdir -p $(CHECK_RESET_X_DIR)
 	@printf '%s\n' $(CHECK_RESET_X_SOURCES) > $(CHECK_RESET_X_DIR)/files.f
 	@poppy sim -f $(CHECK_RESET_X_DIR)/files.f --top reset_x_tb --timescale 1ns/1ps --build-threads $(CHECK_THREADS) \
+	    $(if $(CHECK_RESET_X_CHAINS),-D CHEST_CHAINS=$(CHECK_RESET_X_CHAINS)) \
 	    --cache $(CHECK_RESET_X_DIR)/cache --seed $(CHECK_RESET_X_SEED) > $(CHECK_RESET_X_DIR)/sim.log 2>&1; rc=$$?; \
 	    grep -h '^RESETX\|ERROR' $(CHECK_RESET_X_DIR)/sim.log | head -20; \
 	    $(call check_verdict,$(CHECK_RESET_X_DIR)/sim.log,RESETX PASS,check-reset-x)

@@ -17,6 +17,8 @@ NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FLOW_GRADE_SETTINGS ?=
 export FLOW_GRADE_SETTINGS
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_GRADE_SETTINGS)
+# The floorplan check reads release 1.0's settings, then a derivative's outline, macro table and pin ranges.
+FLOORPLAN_SETTINGS ?= flow/settings.tcl
 FLOW_FLOORPLAN := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 FLOW_PLACE := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 FLOW_CTS := $(FLOW_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/scan_trace.tcl flow/report.tcl
@@ -99,7 +101,7 @@ $(BUILD)/6_final.gds: $(BUILD)/$(FINAL).odb scripts/def_to_gds.py
 
 # CHECKS AND PICTURES
 check-floorplan: $(BUILD)/3_place.odb $(CHECK_CHAIN_REPORT)
-	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --settings $(FLOORPLAN_SETTINGS) \
 	    --chains $(CHECK_CHAIN_REPORT)
 
 # A stage's chain report comes with its database.
@@ -378,3 +380,74 @@ doc/$(DESIGN)_1600_layout.png: $(GRADE_BUILD)/$(GRADE_FINAL).def scripts/picture
 	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
 	    openroad -exit -no_splash -no_init -threads 4 -log $(GRADE_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
 	    || { tail -20 $(GRADE_BUILD)/logs/picture.log; exit 1; }
+
+# RELEASE 1.4 (IN PROGRESS): THE ONE-CHAIN DERIVATIVE
+# Release 1.1's sources, as make eco-src writes them, with the derivative's own patches in onechain/ (CHAINS = 1 and
+# what one chain needs), laid out in an outline and pins of its own at release 1.0's period and constraints. Its
+# settings file comes after release 1.0's in every stage, and switches on the steps that release 1.3 proved.
+ONE_SETTINGS := flow/settings_1ch.tcl
+ONE_BUILD := build/$(DESIGN)_1ch
+ONE_SRC := $(ONE_BUILD)/src
+ONE_PATCHES := $(sort $(wildcard onechain/*.patch))
+ONE_DESIGN := $(ONE_SRC)/design.json
+ONE_RTL = $(addprefix $(ONE_SRC)/,$(RTL))
+ONE_CHAINS := 1
+ONE_FINAL := $(call grade_value,flow_final,$(ONE_SETTINGS))
+ONE_CHAIN_STAGE := $(if $(filter 1,$(call grade_value,scan_restitch,$(ONE_SETTINGS))),4_cts,3_place)
+ONE_CHAIN_REPORT := $(ONE_BUILD)/reports/$(ONE_CHAIN_STAGE)/scan_chains.txt
+ONE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1ch.toml
+ONE_SIGNOFF := build/signoff/$(DESIGN)_1ch
+ONE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ONE_BUILD) RTL="$(ONE_RTL)" FLOW_GRADE_SETTINGS=$(ONE_SETTINGS) \
+    FINAL=$(ONE_FINAL) CHECK_CHAIN_REPORT=$(ONE_CHAIN_REPORT) FLOORPLAN_SETTINGS="flow/settings.tcl $(ONE_SETTINGS)" \
+    SIGNOFF_CONFIG=$(ONE_SIGNOFF_CONFIG) EARLY_OUT=$(ONE_SIGNOFF)_early HANDOFF_SIGNOFF=$(ONE_SIGNOFF) \
+    CHECK_SIGNOFF=$(ONE_SIGNOFF) PATHS_SIGNOFF=$(ONE_SIGNOFF) CHECK_MACROS=8 CHECK_RESET_X_CHAINS=$(ONE_CHAINS)
+
+.PHONY: 1ch-src 1ch-check-flow 1ch-function ci-1ch signoff-1ch 1ch-picture
+
+1ch-src: $(ONE_DESIGN)
+
+# The copy is made again when release 1.1's copy, a patch of the derivative or the generator changes.
+$(ONE_BUILD)/stamps/src: $(ECO_DESIGN) FORCE
+	$(call inputs_stamp,$(ONE_PATCHES) $(shell find $(ECO_SRC) -type f | sort) scripts/onechain_design.py,$(ONE_SRC) $(ONE_CHAINS))
+
+$(ONE_DESIGN): $(ONE_BUILD)/stamps/src
+	@rm -rf $(ONE_SRC).tmp && mkdir -p $(ONE_SRC).tmp
+	@cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $(ONE_SRC).tmp/
+	@for patch in $(ONE_PATCHES); do \
+	    patch -d $(ONE_SRC).tmp -p1 -s -f --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $(ONE_SRC) && mv $(ONE_SRC).tmp $(ONE_SRC)
+	python3 scripts/onechain_design.py --design $(ECO_DESIGN) --source $(ECO_SRC) --target $(ONE_SRC) \
+	    --chains $(ONE_CHAINS) --out $(ONE_DESIGN)
+
+# Any target of the flow, checks or views on the derivative's folder: make 1ch-synth, 1ch-place, 1ch-checks.
+1ch-%: $(ONE_DESIGN)
+	@$(ONE_SUBMAKE) $*
+
+1ch-check-flow: $(ONE_DESIGN)
+	@$(ONE_SUBMAKE) $(ONE_BUILD)/$(ONE_FINAL).odb
+	python3 tools/check_flow.py --build $(ONE_BUILD) --stage $(ONE_FINAL) --pending signoff/pending
+
+1ch-function: $(ONE_DESIGN)
+	signoff run $(ONE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(ONE_SIGNOFF)_function
+
+# Landing: the derivative's layout with its gates, the early sign-off, the floorplan and chain-order checks on its
+# chain report, and the routed netlist's proof.
+ci-1ch: 1ch-check-flow 1ch-check-floorplan 1ch-check-scan-order 1ch-early 1ch-equiv
+
+# The derivative's first full pass: the whole sign-off and the own checks on its own folder. Its hand-off views
+# come with closure.
+signoff-1ch: $(ONE_DESIGN)
+	@$(ONE_SUBMAKE) gds
+	signoff run $(ONE_SIGNOFF_CONFIG) --out $(ONE_SIGNOFF)
+	@$(ONE_SUBMAKE) checks
+
+# The derivative's layout picture, beside the releases'.
+1ch-picture: doc/$(DESIGN)_1ch_layout.png
+
+doc/$(DESIGN)_1ch_layout.png: $(ONE_BUILD)/$(ONE_FINAL).def scripts/picture.tcl
+	@mkdir -p $(ONE_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(ONE_BUILD)/$(ONE_FINAL).def \
+	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
+	    openroad -exit -no_splash -no_init -threads 4 -log $(ONE_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
+	    || { tail -20 $(ONE_BUILD)/logs/picture.log; exit 1; }

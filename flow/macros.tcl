@@ -56,8 +56,16 @@ foreach inst [$block getInsts] {
     set y1 [expr {double([$box yMax]) / $dbu}]
     soft_density $x0 $y0 [expr {$x0 + $macro_channel}] $y1
 }
+# Middle zone: the profile memory's pin channel, and below it the Wiener table's where that stands in the same column
+if {![info exists middle_strips]} {
+    set middle_strips {north south}
+}
 set west_end [lindex [macro_box "gen_chain\\\[0\\\].u_xf_ram_3.*"] 2]
 lassign [macro_box "u_prof_ram.*"] middle_x prof_y0
-lassign [macro_box "u_wien_ram.*"] - - - wien_y1
-soft_density $west_end $prof_y0 $middle_x [expr {$core_margin + $core_height}]
-soft_density $west_end $core_margin $middle_x $wien_y1
+if {"north" in $middle_strips} {
+    soft_density $west_end $prof_y0 $middle_x [expr {$core_margin + $core_height}]
+}
+if {"south" in $middle_strips} {
+    lassign [macro_box "u_wien_ram.*"] - - - wien_y1
+    soft_density $west_end $core_margin $middle_x $wien_y1
+}

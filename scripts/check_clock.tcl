@@ -13,8 +13,9 @@ set status [catch {
         if {[string match fakeram* $master]} { incr macros }
         lappend sinks $pin
     }
-    if {[llength $sinks] < 1000 || $macros != 14} {
-        error "[llength $sinks] core_clk sinks with $macros SRAMs, expected thousands with 14"
+    set expected_macros $::env(CHECK_MACROS)
+    if {[llength $sinks] < 1000 || $macros != $expected_macros} {
+        error "[llength $sinks] core_clk sinks with $macros SRAMs, expected thousands with $expected_macros"
     }
 
     # ARRIVALS

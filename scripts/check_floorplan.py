@@ -7,13 +7,22 @@ from collections import defaultdict
 ROW_HEIGHT = 0.27
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Later files change what they set, as the flow reads them."""
     settings = {}
-    with open(path) as handle:
-        text = handle.read()
-    for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
-        settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^\s*set\s+(\w+)\s+(\{(?:[^{}]|\{[^{}]*\})*\}|\S+)", text, re.M):
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1] if value.startswith("{") else value
     return settings
+
+
+def tcl_pairs(text):
+    """A flat Tcl list of names and values, where a value may be braced."""
+    words = re.findall(r"\{[^{}]*\}|\S+", text)
+    return [(words[index], words[index + 1].strip("{}")) for index in range(0, len(words) - 1, 2)]
 
 
 def read_lef_sizes(paths):
@@ -69,7 +78,7 @@ def bit_key(name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="release 1.0's settings, then a derivative's")
     parser.add_argument("--chains")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--max-utilization", type=float, default=75.0)
@@ -110,7 +119,8 @@ def main():
 
     # MACROS
     macros = {name: value for name, value in placed.items() if value[0] in masters}
-    check(len(macros) == 14, f"{len(macros)} macros, not 14")
+    frozen = settings["macro_places"].split()
+    check(len(macros) == len(frozen) // 4, f"{len(macros)} macros, not the frozen table's {len(frozen) // 4}")
 
     def macro(pattern):
         found = [name for name in macros if re.fullmatch(pattern, name)]
@@ -122,7 +132,6 @@ def main():
         w, h, _ = sizes[master]
         return (x, y, x + w, y + h) if orient in ("N", "S", "FN", "FS") else (x, y, x + h, y + w)
 
-    frozen = settings["macro_places"].split()
     orients = {"R0": "N", "MY": "FN"}
     for name, orient, x, y in zip(*[iter(frozen)] * 4):
         found = [macro_name for macro_name in macros if macro_name.startswith(name + ".")]
@@ -132,14 +141,25 @@ def main():
             check(abs(at_x - float(x)) < 1e-3 and abs(at_y - float(y)) < 1e-3 and at_orient == orients[orient],
                   f"{found[0]}: at {at_x:.3f} {at_y:.3f} {at_orient}, not the frozen {x} {y} {orient}")
 
+    # Release 1.0's rows, unless the settings give each macro's edge
     expected = []
-    for chain, edge in ((0, "north"), (1, "south")):
-        for bank in range(4):
-            expected.append((rf"gen_chain\[{chain}\]\.u_xf_ram_{bank}\..*", edge, "FN" if bank % 2 == 0 else "N"))
-        for bank in range(2):
-            expected.append((rf"gen_chain\[{chain}\]\.u_hist_ram_{bank}\..*", "north", "FN" if bank == 0 else "N"))
-    expected.append((r"u_prof_ram\..*", "north", "N"))
-    expected.append((r"u_wien_ram\..*", "south", "N"))
+    if "macro_edges" in settings:
+        edges = dict(settings["macro_edges"].split()[index:index + 2] for index in range(0, len(settings["macro_edges"].split()), 2))
+        for name, orient, _, _ in zip(*[iter(frozen)] * 4):
+            check(name in edges, f"frozen macro {name} has no edge in macro_edges")
+            expected.append((re.escape(name) + r"\..*", edges.get(name, "north"), orients[orient]))
+        flush_west = settings.get("macro_flush_west", "").split()
+        flush_east = settings.get("macro_flush_east", "").split()
+    else:
+        for chain, edge in ((0, "north"), (1, "south")):
+            for bank in range(4):
+                expected.append((rf"gen_chain\[{chain}\]\.u_xf_ram_{bank}\..*", edge, "FN" if bank % 2 == 0 else "N"))
+            for bank in range(2):
+                expected.append((rf"gen_chain\[{chain}\]\.u_hist_ram_{bank}\..*", "north", "FN" if bank == 0 else "N"))
+        expected.append((r"u_prof_ram\..*", "north", "N"))
+        expected.append((r"u_wien_ram\..*", "south", "N"))
+        flush_west = ["gen_chain[0].u_xf_ram_0", "gen_chain[1].u_xf_ram_0"]
+        flush_east = ["gen_chain[1].u_hist_ram_1"]
     tolerance = 0.06
     for pattern, edge, orient in expected:
         name = macro(pattern)
@@ -153,15 +173,31 @@ def main():
             check(abs(y0 - core[1]) < tolerance, f"{name}: bottom {y0:.3f} not flush with the core's {core[1]:.3f}")
         check(abs(round(y0 / 0.048) * 0.048 - y0) < 1e-4, f"{name}: y {y0:.3f} off the M4 pin tracks")
         check(x0 >= core[0] - 1e-6 and x1 <= core[2] + 1e-6, f"{name}: outside the core")
-    for name in (macro(r"gen_chain\[0\]\.u_xf_ram_0\..*"), macro(r"gen_chain\[1\]\.u_xf_ram_0\..*")):
+    for name in [macro(re.escape(name) + r"\..*") for name in flush_west]:
         if name:
             check(abs(box(name)[0] - core[0]) < tolerance, f"{name}: not flush with the west edge")
-    name = macro(r"gen_chain\[1\]\.u_hist_ram_1\..*")
-    if name:
-        check(abs(box(name)[2] - core[2]) < tolerance, f"{name}: not flush with the east edge")
+    for name in [macro(re.escape(name) + r"\..*") for name in flush_east]:
+        if name:
+            check(abs(box(name)[2] - core[2]) < tolerance, f"{name}: not flush with the east edge")
+
+    # Columns: macros of the frozen table on opposite edges whose x ranges meet, with their halos, must fit in the
+    # core height one above the other
+    halo = float(settings["macro_halo"])
+    table = []
+    for name, orient, x, y in zip(*[iter(frozen)] * 4):
+        found = [macros[macro_name][0] for macro_name in macros if macro_name.startswith(name + ".")]
+        if len(found) == 1:
+            w, h, _ = sizes[found[0]]
+            edge = "south" if abs(float(y) - core[1]) < tolerance else "north" if \
+                abs(float(y) + h - core[3]) < tolerance else "inside"
+            table.append((name, edge, float(x) - halo, float(x) + w + halo, h + 2 * halo))
+    for index, (first, edge0, x0, x1, h0) in enumerate(table):
+        for second, edge1, u0, u1, h1 in table[index + 1:]:
+            if min(x1, u1) - max(x0, u0) > 1e-6 and (edge0 != edge1 or edge0 == "inside"):
+                check(h0 + h1 <= height + 1e-6, f"column of {first} and {second}: {h0:.2f} + {h1:.2f} um with "
+                      f"halos, over the core height {height:.2f} um")
 
     # Keep-outs: no cell but taps inside a macro's halo, and macros apart
-    halo = float(settings["macro_halo"])
     boxes = [box(name) for name in macros]
     for index, first in enumerate(boxes):
         for second in boxes[index + 1:]:
@@ -239,6 +275,14 @@ def main():
             check(abs(middle - (core[1] + core[3]) / 2) < height / 10, f"west pins centred at {middle:.1f}, not the middle")
         if side == "east":
             check(max(spread) <= (core[1] + core[3]) / 2, "east pins above the lower half")
+        if "pin_ranges" in settings:
+            ranges = dict(tcl_pairs(settings["pin_ranges"]))
+            check(side in ranges, f"no pin range for the {side} edge")
+            if side in ranges:
+                low, high = (float(value) for value in ranges[side].split())
+                along = [on_side[name][0] if side == "south" else on_side[name][1] for name in expected_names]
+                outside = [name for name, value in zip(expected_names, along) if not low <= value <= high]
+                check(not outside, f"{len(outside)} {side} pins outside {low} to {high} um, first {outside[:3]}")
     check(not sides["north"], f"{len(sides['north'])} pins on the north edge")
 
     # ROUTING LAYERS
@@ -269,7 +313,8 @@ def main():
             absent = [name for name in scanned if name not in placed]
             check(not absent, f"chain {chain}: {len(absent)} flops not in the layout, first {absent[:2]}")
 
-    print(f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1f}%, {len(macros)} macros, "
+    print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um ({(die[2] - die[0]) * (die[3] - die[1]):.1f} um2), "
+          f"core {width:.2f} x {height:.2f} um, utilization {utilization:.1f}%, {len(macros)} macros, "
           f"{sum(len(xs) for xs in taps.values())} taps, {len(pins)} pins")
     for failure in failures:
         print("FAIL " + failure)

@@ -107,8 +107,8 @@ set status [catch {
     if {[llength $unread]} {
         lappend failures "[llength $unread] instances without a leakage figure, first [lrange $unread 0 4]"
     }
-    if {$cells(macro) != 14} {
-        lappend failures "$cells(macro) SRAMs, expected 14"
+    if {$cells(macro) != $::env(CHECK_MACROS)} {
+        lappend failures "$cells(macro) SRAMs, expected $::env(CHECK_MACROS)"
     }
     if {$cells(LVT) + $cells(SLVT) == 0 || $leakage(LVT) + $leakage(SLVT) <= 0.0} {
         lappend failures "no standard-cell leakage"

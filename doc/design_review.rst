@@ -387,3 +387,64 @@ checks on release 1.3's layout (run records 023 to 026).
      - ``check-scan-order`` (seen failing on placement's report against
        the re-stitched layout), ``check-scan``, ``check-floorplan``
      - passes
+
+
+One-chain derivative plan
+=========================
+
+The plan of the one-chain derivative (release 1.1's function at
+``CHAINS`` = 1, in an outline and pins of its own at 0.709 ns) was read
+the same way before it was built, and gave cases D1 to D3. Each fix is in
+the plan that was then built. The statuses come from the derivative's first
+full pass (run record 030) and the rebuild of the releases (same record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 31 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - The plan stacked ``prof_ram`` over ``wien_ram`` in one column of the
+       middle zone, as release 1.0 does. The two need 126 um (130.3 um
+       with halos) in the core of about 123 um that the plan expected,
+       125.28 um as sized.
+     - high
+     - ``wien_ram`` stands on the south edge under the transform row, at
+       x = 60.00 to 76.72 um, in no column of an 84 um macro. The
+       floorplan check fails any two macros on opposite edges that share
+       an x range and do not fit the core height with their halos.
+     - floorplan check, column test (seen failing on the Wiener table
+       moved under the profile memory)
+     - passes on the placed and the routed first layout
+   * - D2
+     - Release 1.0's rule, which the floorplan check tested, allows the
+       ``est_`` pins anywhere on the lower half of the east edge. The
+       history pair, flush with the east edge, reaches down to 43.44 um,
+       so pins between there and the middle (64.8 um) would sit against
+       the macro and its halo, with the estimate outputs routed around
+       it.
+     - medium
+     - The ``est_`` pins start at y = 25.008 um and keep to the range 2.16
+       to 38.16 um, below the halo at 42.36 um, and the floorplan check
+       tests every pin against its edge's range.
+     - floorplan check, pin ranges (seen failing on a short east range),
+       estimate output timing at SS in the sign-off
+     - passes: pins in range; output setup at SS +109.7 ps in the first
+       full pass
+   * - D3
+     - The rebuild comparison, which shows that the derivative leaves the
+       releases as they are, named release 1.2. This tree's grade flow
+       builds release 1.3, so release 1.2 cannot be rebuilt from it and
+       the comparison would fail on a change that the derivative did not
+       make.
+     - medium
+     - The comparison covers releases 1.0, 1.1 and 1.3 from this tree,
+       each against its released layout, and release 1.2 from its commit
+       (c5124e6).
+     - rebuild of the four releases
+     - open until the rebuild

@@ -148,6 +148,11 @@ The ports are listed in the order of ``module chest``. ``CHAINS`` is 1 or
 
 In functional use ``scan_mode`` and ``scan_en`` are held low.
 
+The one-chain derivative (release 1.4) is built with ``CHAINS`` = 1. Its
+``pilot_data`` and ``est_data`` are 32 bits, one sample word with I in
+bits 15:0 and Q in bits 31:16. Every other port keeps the width, clock and
+meaning in the table, and the ports come in the same order.
+
 Pin order
 ---------
 
@@ -174,6 +179,43 @@ pins on M4 and south pins on M5.
        ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
        ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - from west to east, starting two halos east of ``wien_ram``
+
+Pin order of the one-chain derivative
+-------------------------------------
+
+The derivative has an outline of its own (specification, section
+One-chain derivative), and its pins are fixed with it. Each edge takes its
+ports in the order below, bus bits from 0 up, at a pitch of 0.192 um, west
+and east pins on M4 and south pins on M5. Positions are die coordinates
+of the first pin and of the range that every pin of the edge must stay
+in. The abstract's pins sit on the nearest routing track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - order
+     - placement
+   * - west
+     - ``pilot_valid``, ``pilot_ready``, ``pilot_data``, ``pilot_symbol``,
+       ``pilot_subcarrier``
+     - 53 pins centred on the core's middle (y = 64.8 um), from north to
+       south, from y = 69.888 um to 59.904 um, range 59.0 to 71.0 um
+   * - east
+     - ``est_valid``, ``est_ready``, ``est_data``, ``est_symbol``,
+       ``est_subcarrier``
+     - 53 pins below the history pair, from north to south, from
+       y = 25.008 um to 15.024 um, range 2.16 to 38.16 um
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``,
+       ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``,
+       ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 121 pins from west to east, from x = 82.080 um to 105.120 um,
+       range 80.0 to 110.0 um, clear of the halo of ``wien_ram``
+       (77.80 um)
+
+The east range ends 4.2 um below the history pair's halo, which starts at
+y = 42.36 um.
 
 
 Formats
@@ -310,7 +352,7 @@ be read.
      - ID
      - RO
      - 31:16 0x4348, 3:0 ``CHAINS``
-     - 0x4348_0002 (``CHAINS`` = 2)
+     - 0x4348_0002 (``CHAINS`` = 2), 0x4348_0001 (``CHAINS`` = 1)
    * - 0x0004
      - CTRL
      - WO

@@ -1148,3 +1148,285 @@ estimate of an RS symbol's output pass, 118 first estimate of a sweep,
 estimates still expected from earlier segments are dropped, because the
 symbol in flight is discarded, and those received before the reset must
 have matched in order.
+
+
+One-chain derivative (release 1.4)
+==================================
+
+A modem may also be built from instances with ``CHAINS`` = 1, four of them
+for four receive antennas, each with the throughput of one chain of the
+two-chain block. The derivative ``chest_1ch`` is release 1.1's function
+with the top's parameter ``CHAINS`` set to 1, and its top module is still
+``chest``. Its sources are a copy of
+release 1.1's patched sources, and the one RTL change is that parameter.
+It is laid out at 1.41 GHz in an outline, pins, pin order and abstract of
+its own, with eight SRAMs, and has its own sign-off configuration with the
+limits of the two-chain block. Every limit and constraint of this
+specification holds for it unchanged. Releases 1.0, 1.1 and 1.3 are not
+changed by it.
+
+The layout flow is release 1.0's, with the derivative's settings read
+after release 1.0's. They switch on the steps that release 1.3 added: the
+hold allowance by input class, the re-stitch of the scan chains along the
+built tree, the ECO stage's move of hold delay off setup-critical tails
+and the leakage recovery stage. Figures of the layout that are not given
+below are set by the first full pass.
+
+Function at one chain
+---------------------
+
+Only chain 0 exists. Ingress, both transforms, the mask and the Wiener
+interpolation work on it as on each chain of the two-chain block, and
+``pilot_data`` and ``est_data`` carry one sample word. The sequencer, the
+passes and the cycle budget are unchanged, cycle for cycle. This includes
+the extra register stage at each end of the connections to ``prof_ram``
+and ``wien_ram``, which stays although the two memories now serve a
+single chain.
+
+The profile and the Doppler sums keep their form, with one chain's terms
+only. In the RTL the square sum of the denoiser and the two dot products
+of the Doppler unit take 2 x ``CHAINS`` products a tap or a pilot, the I
+and Q parts of each chain, so at one chain they take two. No shift or
+scale depends on that count, and the model at one chain computes the
+same sums.
+
+- The tap power is ``p(d) = h0I^2 + h0Q^2``, at most 2^31, so the clamp at
+  2^32 - 1 never acts. The profile, and PROF_DATA, is one antenna's tap
+  power averaged over RS symbols by DENOISE.ALPHA as before. For the same
+  signal at each antenna it is about half the two-chain profile.
+- With the default XSHIFT of 11, x(d) is at most 2^20, so the top bit of
+  x is not used. An XSHIFT of 10 maps one chain's range onto the 21 bits.
+- C and P sum 600 terms instead of 1,200. ``|C|`` and P are at most
+  600 x 2^31, so C fits 42 bits signed and P 41 bits unsigned, and Cs and
+  Ps take 26 and 25 bits. The accumulators keep their width and the shift
+  by 16 is unchanged.
+
+DENOISE.THRESH compares a tap with a floor formed from the same profile,
+and TH_LAG1 to TH_LAG3 compare C with P of the same sums. Both are ratios,
+so the register settings keep their meaning for one antenna. Each ratio
+rests on half as many terms as at two chains, however, so the tap mask and
+the class vary more from symbol to symbol for the same channel, and
+settings tuned on a two-chain block should be checked again at one chain.
+
+The ID register reads 0x4348_0001. The derivative is to be checked by the
+testbench against the model run with one chain.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - use
+     - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``xf_ram_0`` to ``xf_ram_3``
+     - transform pairs A and B
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 4
+     - 2,809.0
+   * - ``wien_ram``
+     - Wiener table
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 1
+     - 702.2
+   * - ``hist_ram_0``, ``hist_ram_1``
+     - history
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 2
+     - 2,809.0
+   * - ``prof_ram``
+     - profile
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 1
+     - 1,404.5
+   * - total
+     -
+     -
+     -
+     - 8
+     - 7,724.6
+
+The sizes are those of the kit's abstracts, so the macros take
+5 x 702.24 + 3 x 1,404.48 = 7,724.6 um2. For IR analysis they draw 30 mW
+(5 x 3 + 3 x 5 mW), against 52 mW in the two-chain block. Hold repair
+has 784 SRAM inputs to serve (5 x 75 + 3 x 139, less the 8 clock pins).
+
+Ports
+-----
+
+The ports are those of ``module chest`` at ``CHAINS`` = 1, in its order.
+``pilot_data`` and ``est_data`` are 32 bits, and all other ports are as in
+release 1.0 (interface document, sections Ports and Pin order of the
+one-chain derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins (``CHAINS`` = 1)
+   * - west
+     - ``pilot_``
+     - 53
+   * - east, below the history pair
+     - ``est_``
+     - 53
+   * - south
+     - ``cfg_`` (83), clocks and resets (4), ``scan_`` (34)
+     - 121
+   * - total
+     -
+     - 227
+
+Outline and floorplan
+---------------------
+
+The outline follows from the first synthesis at one chain (run record 029)
+in the same way as release 1.0's. Synthesis gave 41,422 cells of
+6,599.7 um2 (Liberty area), among them 10,023 flip-flops and 420 clock
+gates, with 7.8% of the cells SLVT. With every flop at its scan twin's
+abstract size the cells take 7,329.9 um2. The plan had expected about
+45,000 cells, or about 36,000 after release 1.0's under-run of 20%.
+
+The core is a rectangle at 3:2 with 63% utilization (cells, taps and
+macros over the core area). The taps take 0.216% of the rows that the
+macros leave, so the core area A follows from
+0.63 A = 7,329.9 + 7,724.6 + 0.00216 (A - 7,724.6)::
+
+    A = (7,329.9 + 7,724.6 x (1 - 0.00216)) / (0.63 - 0.00216)
+      = 23,952 um2, or 189.6 x 126.4 um at 3:2
+
+On release 1.0's grid of 2.16 um (8 rows, 40 sites and 45 M4 tracks) the
+nearest core is 88 x 58 steps, 190.08 x 125.28 um (aspect 1.517), at
+63.4%. The floorplan stage measured 63.6% with the taps placed. The
+outline is fixed from here on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 194.40 x 129.60 um (25,194.2 um2, against 42,214.3 um2 for
+       release 1.0), origin at 0, 0
+   * - core
+     - 190.08 x 125.28 um, 2.16 um inside the die on every side
+       (x 2.16 to 192.24 um, y 2.16 to 127.44 um)
+   * - macros
+     - the lower-left corners and orientations below, with a halo of
+       1.08 um
+   * - pins
+     - the first pin of each edge and a range per edge (interface
+       document, section Pin order of the one-chain derivative)
+
+A core 125.28 um tall cannot stack an 84 um macro over a 42 um one, since
+84 + 42 = 126 um, so no 256x64 macro stands in the column of a 256x128
+macro. Two 42 um macros fit one above the other, 88.3 um with all four
+halos as the floorplan check counts them, and leave 39.12 um of rows
+between their halos. Data flows west to east along the north edge. R0 puts
+a macro's pins on its west side and MY on its east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x (um)
+     - y (um)
+     - edge
+   * - ``xf_ram_0``
+     - MY
+     - 2.160
+     - 85.440
+     - north
+   * - ``xf_ram_1``
+     - R0
+     - 36.160
+     - 85.440
+     - north
+   * - ``xf_ram_2``
+     - MY
+     - 52.880
+     - 85.440
+     - north
+   * - ``xf_ram_3``
+     - R0
+     - 86.880
+     - 85.440
+     - north
+   * - ``prof_ram``
+     - R0
+     - 124.800
+     - 43.440
+     - north
+   * - ``hist_ram_0``
+     - MY
+     - 141.520
+     - 43.440
+     - north
+   * - ``hist_ram_1``
+     - R0
+     - 175.520
+     - 43.440
+     - north
+   * - ``wien_ram``
+     - MY
+     - 60.000
+     - 2.160
+     - south
+
+- West zone: the four transform macros in one row along the north edge,
+  flush with the west edge, from 2.16 to 103.60 um, as two mirrored pairs
+  that each face a pin channel of 17.28 um. The ``pilot_`` pins sit at
+  the middle of the west edge, with ingress and the Gold generator beside
+  them and the butterflies below the row.
+- Middle: ``prof_ram`` on the north edge, back to back with the history
+  pair. Its pin channel runs from the transform row at 103.60 um to the
+  macro, and the denoiser and the noise-floor cluster lie in the 41.3 um
+  of rows below it.
+- East zone: the history pair, mirrored, on the north edge and flush with
+  the east edge. Both interpolators and the egress lie below it, and the
+  ``est_`` pins below its halo, which starts at 42.36 um.
+- South edge: ``wien_ram`` under the transform row at x = 60.00 um, in no
+  column of an 84 um macro, facing east. The Doppler unit, the twiddle
+  tables, the sequencer and the register bridge lie around it, and the
+  south pins start east of its halo (77.80 um).
+
+The floorplan check tests every pin against its edge's range, and every
+pair of macros on opposite edges that share an x range against the core
+height with their halos (design review, section One-chain derivative
+plan).
+
+The power grid is release 1.0's on the new outline: M1 and M2 rails,
+straps on M5 to M7 and the M8 and M9 mesh at a pitch of 21.6 um. The IR
+drop and the SLVT share after routing are set by the first full pass.
+
+Clocking
+--------
+
+``core_clk`` enters the south edge as its first pin at x = 82.08 um, 15 um
+west of the die's middle and beside the register bridge. The tree is built
+as release 1.0's (section Clock tree), with its limits for both clocks
+over all sinks, the eight SRAM clock pins included, and with every tree
+pin's slew at most 60 ps. Port inputs keep a hold allowance of 8 ps in the
+flow's repair and every other endpoint 2.5 ps, as in release 1.3.
+Insertion, skew and the hold buffers are set by the first full pass.
+
+Scan
+----
+
+At placement 10,017 scan flops stand on the 16 chains, 626 or 627 a chain.
+The six flops of the reset synchronizers and the core-up flag are not
+scanned. Chain 15 starts with the 88 ``cfg_clk`` flops and passes to
+``core_clk`` through its lockup latch. The tree stage stitches the chains
+again along the built tree, as in release 1.3, and writes the one chain
+report that the floorplan check, the scan shift simulation and the chain
+order check read.

@@ -18,7 +18,7 @@ set max_utilization 0.65
 # Core x 2.16 to 192.24, y 2.16 to 127.44. North edge, west to east: the transform buffers as two mirrored pairs,
 # the profile memory back to back with the history pair, the history pair flush with the east edge. The Wiener
 # table stands on the south edge under the transform row, in no column of an 84 um macro: 42 + 42 um with halos
-# leaves 37.1 um of rows between it and the transform row, where 84 + 42 um would not fit in 125.28 um.
+# leave 39.1 um of rows between it and the transform row, where 84 + 42 um would not fit in 125.28 um.
 set macro_places {
     gen_chain[0].u_xf_ram_0   MY   2.160  85.440
     gen_chain[0].u_xf_ram_1   R0  36.160  85.440

@@ -446,5 +446,7 @@ full pass (run record 030) and the rebuild of the releases (same record).
      - The comparison covers releases 1.0, 1.1 and 1.3 from this tree,
        each against its released layout, and release 1.2 from its commit
        (c5124e6).
-     - rebuild of the four releases
-     - open until the rebuild
+     - rebuild of the four releases (run record 030)
+     - passes: releases 1.0, 1.1 and 1.3 from a clean clone of commit
+       9b236d7 and release 1.2 from a clean clone of c5124e6, every stage
+       DEF equal byte for byte

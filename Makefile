@@ -165,6 +165,7 @@ test:
 	python3 -m pytest -q model
 	$(MAKE) sim
 	$(MAKE) eco-test
+	$(MAKE) 1ch-model-test 1ch-cases-check
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -383,7 +384,7 @@ doc/$(DESIGN)_1600_layout.png: $(GRADE_BUILD)/$(GRADE_FINAL).def scripts/picture
 
 # RELEASE 1.4 (IN PROGRESS): THE ONE-CHAIN DERIVATIVE
 # Release 1.1's sources, as make eco-src writes them, with the derivative's own patches in onechain/ (CHAINS = 1 and
-# what one chain needs), laid out in an outline and pins of its own at release 1.0's period and constraints. Its
+# what one chain needs) and its case files at one chain (onechain/cases), laid out in an outline and pins of its own at release 1.0's period and constraints. Its
 # settings file comes after release 1.0's in every stage, and switches on the steps that release 1.3 proved.
 ONE_SETTINGS := flow/settings_1ch.tcl
 ONE_BUILD := build/$(DESIGN)_1ch
@@ -408,7 +409,7 @@ ONE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ONE_BUILD) RTL="$(ONE_RTL)" F
 
 # The copy is made again when release 1.1's copy, a patch of the derivative or the generator changes.
 $(ONE_BUILD)/stamps/src: $(ECO_DESIGN) FORCE
-	$(call inputs_stamp,$(ONE_PATCHES) $(shell find $(ECO_SRC) -type f | sort) scripts/onechain_design.py,$(ONE_SRC) $(ONE_CHAINS))
+	$(call inputs_stamp,$(ONE_PATCHES) $(shell find onechain/cases $(ECO_SRC) -type f | sort) scripts/onechain_design.py,$(ONE_SRC) $(ONE_CHAINS))
 
 $(ONE_DESIGN): $(ONE_BUILD)/stamps/src
 	@rm -rf $(ONE_SRC).tmp && mkdir -p $(ONE_SRC).tmp
@@ -416,6 +417,7 @@ $(ONE_DESIGN): $(ONE_BUILD)/stamps/src
 	@for patch in $(ONE_PATCHES); do \
 	    patch -d $(ONE_SRC).tmp -p1 -s -f --no-backup-if-mismatch < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@rm -rf $(ONE_SRC).tmp/tests/cases && cp -r onechain/cases $(ONE_SRC).tmp/tests/cases
 	@rm -rf $(ONE_SRC) && mv $(ONE_SRC).tmp $(ONE_SRC)
 	python3 scripts/onechain_design.py --design $(ECO_DESIGN) --source $(ECO_SRC) --target $(ONE_SRC) \
 	    --chains $(ONE_CHAINS) --out $(ONE_DESIGN)
@@ -451,3 +453,31 @@ doc/$(DESIGN)_1ch_layout.png: $(ONE_BUILD)/$(ONE_FINAL).def scripts/picture.tcl
 	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
 	    openroad -exit -no_splash -no_init -threads 4 -log $(ONE_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
 	    || { tail -20 $(ONE_BUILD)/logs/picture.log; exit 1; }
+
+# ONE-CHAIN BENCH AND CASES
+# The derivative's case files come from release 1.1's case generator at one chain (onechain/model.patch) and are
+# committed as generated files in onechain/cases, which the derivative's copy takes in place of release 1.1's.
+# 1ch-cases writes them again, and 1ch-cases-check fails when the committed folder differs from the generator's.
+# The bench takes the chain count from the design's define, so the derivative's runs are those of 1ch-function;
+# 1ch-model-test runs the model's tests on the derivative's copy.
+ONE_CASES := $(ONE_BUILD)/cases
+
+.PHONY: 1ch-cases 1ch-cases-check 1ch-model-test
+
+1ch-cases: $(ONE_CASES)/tests/cases/README.rst
+	rm -rf onechain/cases && cp -r $(ONE_CASES)/tests/cases onechain/cases
+
+1ch-cases-check: $(ONE_CASES)/tests/cases/README.rst
+	@if diff -rq $(ONE_CASES)/tests/cases onechain/cases; then echo "onechain/cases matches the generator"; \
+	    else echo "onechain/cases differs from $(ONE_CASES)/tests/cases"; exit 1; fi
+
+# The README comes from the committed folder, every hex file from the generator.
+$(ONE_CASES)/tests/cases/README.rst: $(ECO_DESIGN) onechain/model.patch FORCE
+	@rm -rf $(ONE_CASES) && mkdir -p $(ONE_CASES)/tests
+	@cp -r $(ECO_SRC)/model $(ONE_CASES)/
+	@patch -d $(ONE_CASES) -p1 -s -f --no-backup-if-mismatch < onechain/model.patch
+	@mkdir -p $(ONE_CASES)/tests/cases && cp onechain/cases/README.rst $(ONE_CASES)/tests/cases/
+	python3 $(ONE_CASES)/model/gen_cases.py --out $(ONE_CASES)/tests/cases
+
+1ch-model-test: $(ONE_DESIGN)
+	python3 -m pytest -q $(ONE_SRC)/model

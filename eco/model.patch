@@ -117,7 +117,27 @@
      if trace["lag"]:
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -96,6 +96,7 @@
+@@ -13,6 +13,7 @@
+ SYMBOL_S = 1.0 / 12000
+ FULL = 0xFFFFFFFF
+ CFG_CYCLES = 120
++DATA_MASK = (1 << (32 * CHAINS)) - 1
+ 
+ 
+ # CHANNEL
+@@ -26,8 +27,9 @@
+         if gains is None:
+             gains = (rng.normal(size=shape) + 1j * rng.normal(size=shape)) / np.sqrt(2)
+         else:
+-            # given directions, scaled to the stated powers
+-            gains = np.array(gains, dtype=complex) / np.abs(gains)
++            # given directions, one row a chain, scaled to the stated powers
++            gains = np.array(gains, dtype=complex)[:chains]
++            gains = gains / np.abs(gains)
+         self.gains = gains * np.sqrt(powers) * rms
+         if angles is None:
+             angles = rng.uniform(0, 2 * np.pi, size=shape)
+@@ -96,6 +98,7 @@
          self.last_slot = None
          self.segment = 0
          self.samples = {}
@@ -125,7 +145,7 @@
  
      def add(self, event):
          self.events.append(event)
-@@ -103,8 +104,11 @@
+@@ -103,8 +106,11 @@
      def write(self, addr, data):
          self.add((cm.EV_WRITE, addr, data & FULL))
  
@@ -139,7 +159,7 @@
  
      def idle(self, cycles):
          self.add((cm.EV_IDLE, cycles))
-@@ -124,12 +128,12 @@
+@@ -124,12 +130,12 @@
          self.segment += 1
  
      def settings(self, area=0, alpha=2, s=5, xshift=11, thresh=48, default_class=0,
@@ -155,7 +175,16 @@
              self.write(cm.REG_DENOISE, denoise)
          if full or default_class != 0:
              self.write(cm.REG_DOPPLER, default_class)
-@@ -259,12 +263,22 @@
+@@ -186,7 +192,7 @@
+ 
+     def garbage(self, tag, subcarrier, idle=0):
+         data = int(self.rng.integers(0, 1 << 63)) | (int(self.rng.integers(0, 2)) << 63)
+-        self.add((cm.EV_PILOT, idle, 0, tag, subcarrier, data))
++        self.add((cm.EV_PILOT, idle, 0, tag, subcarrier, data & DATA_MASK))
+ 
+     # expansion and model runs
+     def expand(self, used, ladders=None):
+@@ -259,12 +265,22 @@
              discovery = cm.run_events(self.expand({}, ladders), chains=CHAINS, discover=True)
          events = self.expand(discovery.used_words, ladders)
          model = cm.run_events(events, chains=CHAINS)
@@ -179,7 +208,49 @@
                  final.append((cm.EV_READ, addr, mask & given, value & mask & given))
              else:
                  final.append(event)
-@@ -714,8 +728,181 @@
+@@ -356,7 +372,7 @@
+     scenario.symbol(cm.make_tag(10, 2), channel, count=300)
+     scenario.symbol(cm.make_tag(11, 0), channel, count=200)
+     # abandoned by a wrong symbol tag on the right subcarrier
+-    scenario.add((cm.EV_PILOT, 0, 0, cm.make_tag(11, 1), 2 * 200 + 1, 0x1234567812345678))
++    scenario.add((cm.EV_PILOT, 0, 0, cm.make_tag(11, 1), 2 * 200 + 1, 0x1234567812345678 & DATA_MASK))
+     scenario.read(cm.REG_STATUS, mask=0x3F, expected=cm.STATUS_TAG_ERROR | cm.STATUS_RESTART_ERROR)
+     scenario.write(cm.REG_STATUS, 0x3F)
+     for tag in [cm.make_tag(11, 4), cm.make_tag(12, 2), cm.make_tag(13, 0)]:
+@@ -511,9 +527,10 @@
+     scenario.read(cm.REG_STATUS, expected=0)
+     scenario.read(cm.REG_STATE)
+     # profile taps above 2^26 in lanes 2 and 3: paths on taps 10 and 15, loaded without averaging
+-    # after the restart of a non-successor, and both words read back tap by tap
+-    strong = Channel(scenario.rng, [10 / 30.72, 15 / 30.72], [0, -1.5], 0.0, rms=22000.0, snr_db=40.0,
+-                     gains=[[1, 1j], [1j, -1]])
++    # after the restart of a non-successor, and both words read back tap by tap. One chain gives half
++    # the power, so its pilots are driven into clipping to keep both taps above 2^26.
++    strong = Channel(scenario.rng, [10 / 30.72, 15 / 30.72], [0, -1.5], 0.0, rms=22000.0 if CHAINS == 2 else 40000.0,
++                     snr_db=40.0, gains=[[1, 1j], [1j, -1]])
+     scenario.symbol(cm.make_tag(12, 2), strong)
+     scenario.drain()
+     for tap in range(8, 16):
+@@ -651,6 +668,18 @@
+     scenario.core_reset()
+     scenario.read(cm.REG_DENOISE, expected=cm.encode_denoise(cm.default_settings()))
+     program()
++    # both resets in the last sweep of one symbol while the next one's pilots are taken
++    scenario.symbol(cm.make_tag(6, 2), channel)
++    scenario.symbol(cm.make_tag(7, 0), channel, count=300)
++    scenario.both_reset()
++    scenario.read(cm.REG_STATUS, expected=0)
++    program()
++    # both resets in the transforms
++    scenario.symbol(cm.make_tag(6, 2), channel)
++    scenario.idle(3000)
++    scenario.both_reset()
++    scenario.read(cm.REG_AREA_ID, expected=0)
++    program()
+     scenario.symbol(cm.make_tag(8, 2), channel)
+     scenario.symbol(cm.make_tag(9, 0), channel)
+     scenario.drain()
+@@ -714,8 +743,221 @@
      return scenario
  
  
@@ -345,12 +416,52 @@
 +    scenario.read(cm.REG_STATE)
 +
 +
++# Bit 31 of COMMIT is not defined. The bench races a COMMIT written with it against the first pilot
++# next to it in the events: written after the pilot, the pilot goes in the cycle of the copy.
++RACE_COMMIT = 0x80000001
++
++
++def commit_race_part(scenario):
++    # A first pilot in the cycle of the copy opens its window, so its symbol keeps the old set and
++    # the next symbol takes the new one. Each COMMIT changes every staged field that the symbol
++    # uses, so a symbol that took part of the update cannot match the model.
++    th_b = [60000 - 3000 * i for i in range(15)]
++    set_a = dict(area=71, alpha=1, s=5, xshift=10, thresh=40, default_class=2)
++    set_b = dict(area=72, alpha=3, s=6, xshift=11, thresh=56, keep_all=1, default_class=6, th=[th_b, th_b, th_b])
++    set_c = dict(area=72, alpha=0, s=4, xshift=9, thresh=64, default_class=11,
++                 th=[[65535 - i for i in range(15)], th_b, th_b])
++    scenario.settings(full=True, **set_a)
++    scenario.program_weights()
++    channel = typical_channel(scenario.rng, doppler_hz=130.0)
++    tags = subframe_tags(2) + subframe_tags(4)
++    scenario.symbol(tags[0], channel)
++    # pilot in the cycle of the copy: tags[1] keeps set A, tags[2] restarts with set B's area
++    scenario.settings(full=True, commit=False, **set_b)
++    scenario.symbol(tags[1], channel, count=1, area=set_a["area"])
++    scenario.write(cm.REG_COMMIT, RACE_COMMIT)
++    scenario.resume(tags[1], 1)
++    scenario.read(cm.REG_STATUS)
++    scenario.symbol(tags[2], channel)
++    scenario.read(cm.REG_STATUS)
++    scenario.write(cm.REG_STATUS, 0x3F)
++    # pilot a cycle after the copy: tags[3] takes set C, with its lag-1 thresholds
++    scenario.settings(full=True, commit=False, **set_c)
++    scenario.write(cm.REG_COMMIT, RACE_COMMIT)
++    scenario.symbol(tags[3], channel)
++    scenario.read(cm.REG_STATUS)
++    for tag in tags[4:]:
++        scenario.symbol(tag, channel)
++    scenario.drain()
++    scenario.read(cm.REG_TAPS_KEPT, exact=True)
++    scenario.read(cm.REG_STATE)
++
++
 +def run_keep_taps():
 +    # The bench reads TAPS_KEPT in the background until the first reset, so the counts part
 +    # comes first. Each part ends drained, and a core reset separates the parts.
 +    scenario = Scenario("keep_taps", 112)
 +    scenario.distinct_counts = True
-+    for part in (taps_kept_part, taps_reset_part, keep_switch_part, keep_all_part):
++    for part in (taps_kept_part, taps_reset_part, keep_switch_part, keep_all_part, commit_race_part):
 +        if part is not taps_kept_part:
 +            scenario.core_reset()
 +        part(scenario)
@@ -364,7 +475,14 @@
  def main(argv=None):
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -233,6 +233,113 @@
+@@ -227,12 +227,119 @@
+     word = model.wien[model.log[0]["words"][0]]
+     gain = sum(cm.split_word(word)[:1]) / 16384 / np.sqrt(2)
+     out = np.array([[complex(*cm.unpack_sample((e[6] >> (32 * c)) & 0xFFFFFFFF))
+-                     for c in range(2)] for e in model.estimates[:cm.NUM_SUBCARRIERS]]).T
++                     for c in range(gc.CHAINS)] for e in model.estimates[:cm.NUM_SUBCARRIERS]]).T
+     ratio = out / h
+     assert np.abs(np.median(ratio.real, axis=1) - gain).max() < 0.005
      assert np.percentile(np.abs(ratio - gain), 95) < 0.05
  
  
@@ -478,3 +596,11 @@
  # GENERATED CASES
  def test_cases_are_reproducible(tmp_path):
      gc.main(["--out", str(tmp_path)])
+@@ -248,6 +355,6 @@
+     events = [cm.decode_event(line) for line in cm.read_hex(os.path.join(folder, "events.hex"))]
+     for line in cm.read_hex(os.path.join(folder, "events.hex")):
+         assert len(line) == 32
+-    model = cm.run_events(events)
++    model = cm.run_events(events, chains=gc.CHAINS)
+     expected = cm.read_hex(os.path.join(folder, "expect.hex"))
+     assert [cm.encode_estimate(e) for e in model.estimates] == expected

@@ -2,7 +2,11 @@ module chest_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef CHEST_CHAINS
+  localparam int CHAINS = `CHEST_CHAINS;
+`else
   localparam int CHAINS = 2;
+`endif
   localparam int EVENTS_MAX = 1 << 18;
   localparam int EXPECT_MAX = 1 << 20;
   localparam int RS_LATENCY_LIMIT = 17000;
@@ -574,6 +578,13 @@ module chest_tb;
     for (int i = 1; i < expect_count; i++)
       if (expected[i][127:120] < expected[i-1][127:120])
         flag_error($sformatf("%s: segment goes back at entry %0d", expect_file, i));
+
+    // Files written for more chains than the design has would lose their upper samples silently.
+    for (int i = 0; i < event_count; i++)
+      if (events[i][127:124] == 4'd1 && (events[i][63:0] >> (32 * CHAINS)) != '0) begin
+        flag_error($sformatf("%s: event %0d carries data above chain %0d", events_file, i, CHAINS - 1));
+        break;
+      end
     $display("%s: %0d events, %0d expected estimates", test_name, event_count, expect_count);
   endtask
 

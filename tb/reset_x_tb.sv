@@ -2,7 +2,11 @@ module reset_x_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef CHEST_CHAINS
+  localparam int CHAINS = `CHEST_CHAINS;
+`else
   localparam int CHAINS = 2;
+`endif
   localparam int CYCLES = 2000;           // core cycles watched after the release
   localparam real CORE_PERIOD_NS = 0.709;
   localparam real CFG_PERIOD_NS = 10.0;

@@ -181,12 +181,14 @@ ci-flow: gds check-flow check-floorplan early equiv
 
 # Whole sign-off from the sources: layout to GDS and the views that the sign-off compares with the committed ones,
 # the command, then the project's own checks and the hand-off views with their checks.
-# Release 1.0, then release 1.1 on its final database, then the 1.6 GHz grade, one sign-off at a time.
+# Release 1.0, then release 1.1 on its final database, then the 1.6 GHz grade, then the one-chain derivative, one
+# sign-off at a time.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) signoff-release
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
+	$(MAKE) signoff-1ch
 
 signoff-release: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)

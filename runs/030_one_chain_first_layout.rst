@@ -95,8 +95,33 @@ Excerpt of the verdict (``build/signoff/chest_1ch``)::
 
 The bench, coverage and gate-level runs failed because the bench was release 1.1's at two
 chains (64-bit data, two-chain cases and ID) against the one-chain RTL; the bench at one chain
-is record 027, and the pass with it is below. The record check failed because
-``runs/signoff.csv`` had no row for ``chest_1ch``.
+is record 027. The record check failed because ``runs/signoff.csv`` had no row for
+``chest_1ch``.
+
+Second pass, with the bench at one chain (commit 378f028, same layout), ``signoff run
+signoff/chest_1ch.toml --record --out build/signoff/chest_1ch`` (13 min 33 s)::
+
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  bench        16 of 16 items passed, 99 s
+    PASS  slack        42 of 42 items passed, 183 s
+    PASS  coverage     3 of 3 items passed, 187 s
+    PASS  equiv        6 of 6 items passed, 240 s
+    PASS  clocks       16 of 16 items passed, 383 s
+    PASS  power        4 of 4 items passed, 626 s
+    PASS  drc          3 of 3 items passed, 697 s
+    PASS  ir           2 of 2 items passed, 746 s
+    PASS  gatesim      24 of 24 items passed, 756 s
+    PASS  mutants      2 of 2 items passed, 804 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS chest_1ch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that applies passed, the goals included (``bench_rs_latency_cycles`` 12,358 of
+17,000, ``bench_est_bubble_cycles`` 0, ``die_area_um2`` 25,194 of 25,195), so nothing stands in
+``signoff/pending``. The run wrote the derivative's rows into ``runs/signoff.csv``, which later
+runs are compared with; ``rebuilt`` is not applicable until the derivative's views are
+committed at closure. The layout figures below are the same in both passes; the power is the
+second pass's, from the one-chain workload.
 
 Figures of the first pass:
 
@@ -128,7 +153,8 @@ Figures of the first pass:
      - 1.23% / 1.23% at ``gen_chain[0].u_xf_ram_1`` (estimate: typical-only SRAM views)
      - 3%
    * - power at TT
-     - 70.0 mW on the workload run (61.4 mW of it SRAMs; activity from the failing two-chain bench, see below)
+     - 70.0 mW on the one-chain workload run (61.4 mW of it SRAMs, which the figure counts twice as
+       for the two-chain block)
      - -
    * - die area
      - 25,194.2 um2, 194.40 x 129.60 um
@@ -174,9 +200,10 @@ Own checks
   of 626 and 627 flops.
 - Scan shift through all 16 chains of the routed netlist: pass. Chain order of the final
   layout against the tree stage's one chain report: 16 chains match.
-- Four-state reset: pass (2,000 core and 142 register-port cycles after the release). This
-  ran the reset bench at two chains against the one-chain RTL, before the bench took the
-  chain count; it is run again below.
+- Four-state reset: pass (2,000 core and 142 register-port cycles after the release). The
+  first run of the checks used the reset bench at two chains against the one-chain RTL, before
+  the bench took the chain count; ``make 1ch-checks`` after the second pass ran it at one chain
+  (the define passed by the check) and every own check passed again.
 - Recursion at SS with OCV: +57.2 ps into the level registers (``floor_q[8]`` to
   ``floor_q[20]``, the loop itself), +63.4 ps from other starts, keep +214.9 ps; launch and
   capture registers 232.4 to 244.0 ps late arrival, skew 11.6 ps over 153 clock pins.

@@ -280,3 +280,33 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 12,802
      - Release 1.3: the grade with hold buffers and leakage recovered
+   * - 027
+     - 378f028
+     - function groups at one chain and of releases 1.0, 1.1, 1.3
+     -
+     -
+     -
+     -
+     -
+     -
+     - Bench at one chain, the TAPS_KEPT bound and a COMMIT against a first pilot
+   * - 029
+     - 41f91cf
+     - synthesis at one chain, outline frozen
+     -
+     -
+     -
+     -
+     -
+     - 6,600 (synthesis)
+     - One-chain derivative: first synthesis and frozen outline
+   * - 030
+     - 41f91cf (layout), 378f028 (second pass)
+     - derivative to GDS, whole sign-off PASS on the second pass, own checks; releases rebuilt
+     - +18.8
+     - 0
+     - +11.8
+     - 1
+     - 0
+     - 7,931
+     - One-chain derivative: first layout and first full pass

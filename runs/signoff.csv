@@ -29,6 +29,21 @@ chest_1600,setup_slack_ns,0.019874
 chest_1600,synth_cells,66942
 chest_1600,timed_endpoints,64917
 chest_1600,wire_length_um,495147
+chest_1ch,bench_est_bubble_cycles,0
+chest_1ch,bench_rs_latency_cycles,12358
+chest_1ch,cell_area_um2,7930.83
+chest_1ch,core_area_um2,23813.2
+chest_1ch,die_area_um2,25194.2
+chest_1ch,excepted_endpoints,4247
+chest_1ch,exceptions,19
+chest_1ch,hold_slack_ns,0.011832
+chest_1ch,max_delays_ns,18.209
+chest_1ch,period_ns,0.709
+chest_1ch,power_mw,70.0236
+chest_1ch,setup_slack_ns,0.018837
+chest_1ch,synth_cells,41422
+chest_1ch,timed_endpoints,42311
+chest_1ch,wire_length_um,286445
 chest_eco,bench_est_bubble_cycles,0
 chest_eco,bench_rs_latency_cycles,12358
 chest_eco,cell_area_um2,13011.1

@@ -933,12 +933,14 @@ Since the power figure counts the SRAMs twice, the block's share is on the safe 
 CHAINS = 1
 ==========
 
-With ``CHAINS`` = 1, ``pilot_data`` and ``est_data`` are 32 bits wide, so the west and east
-edges have 32 pins fewer each and the rows keep their centres. One chain's transforms,
-history and their memories go, leaving 5 macros of 256x64 and 3 of 256x128 (30 mW of SRAM by
-the specification). No layout with ``CHAINS`` = 1 was built, so none of the figures here
-holds for it: its views, clock figures and power come from its own ``make handoff`` and
-``make handoff-report``.
+With ``CHAINS`` = 1, ``pilot_data`` and ``est_data`` are 32 bits wide. One chain's
+transforms, history and their memories go, leaving 5 macros of 256x64 and 3 of 256x128 (30 mW
+of SRAM by the specification). The one-chain derivative ``chest_1ch`` (release 1.4, in
+progress) is that block in an outline of its own, 194.40 x 129.60 um, with its own pins and pin
+order (interface document, section "Pin order of the one-chain derivative"); none of the
+figures in these notes holds for it. Its first layout and sign-off are in run record 030. Its
+views, clock figures, power and the notes for four instances come with its hand-off at
+release 1.4.
 
 Scan
 ====

@@ -767,7 +767,8 @@ The first synthesis also settles ``CHAINS``. It takes whichever of 1 and 2
 gives a count nearer 84,000, and a count over about 110,000 sets it to 1.
 At 67,392 cells ``CHAINS`` = 2 is the nearer value, since one chain keeps
 the shared units but removes about half of the datapath, so ``CHAINS``
-stays 2. A synthesis with ``CHAINS`` = 1 was not run.
+stays 2. The one-chain derivative of release 1.4 was synthesized later
+with ``CHAINS`` = 1 (section "One-chain derivative (release 1.4)").
 
 Placement
 ---------

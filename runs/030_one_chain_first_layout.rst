@@ -228,6 +228,17 @@ setting whose default is release 1.0's), so the releases' floorplan stages ran a
 - In a clean clone of release 1.2's commit c5124e6, ``make grade-gds``: every stage DEF
   (2_floorplan to 7_eco) equals release 1.2's build byte for byte.
 
+CI
+--
+
+``.ci/run`` now runs the derivative's function groups (``make 1ch-function``) and its flow
+through the recovery stage with its gates, early sign-off, floorplan and chain-order checks and
+the two equivalence proofs (``make ci-1ch``), side by side with the grade's, each at 8 threads.
+On commit 54f9d3a, in a clean clone with an empty build folder and an empty HOME, it passed in
+1,686 s (28 min; 1,424 s before the derivative). The derivative's part gave the same flow
+figures as the working build (setup +20.1 ps, hold +12.6 ps, 0 router violations) and both
+proofs EQUIVALENT (15 s and 16 s).
+
 Not checked here: the hand-off views of the derivative (LEF, Liberty, SPEF, stand-alone
 constraints), which come with its closure; the integration notes for four instances; the
 pin order against a built abstract.

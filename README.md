@@ -252,8 +252,9 @@ signoff/chest_1600.toml --release` (release 1.3; release 1.2 from its commit) af
 signoff`; `doc/release.rst` gives the steps.
 
 The test command is `make test`. CI (`.ci/run`) runs it, the sign-off function groups with
-coverage and mutants of releases 1.0 and 1.1 (the grade runs release 1.1's RTL and bench), the
-full-size flow through detailed routing and the ECO stage of release 1.0, release 1.1's ECO
-stage with its equivalence proof, and the grade's flow through the leakage recovery with its
-gates, early sign-off, floorplan and chain-order checks and equivalence proofs. On commit
-9f6b4ce it passed in a clean clone with an empty HOME in 21 minutes (run record 026).
+coverage and mutants of releases 1.0 and 1.1 (the grade runs release 1.1's RTL and bench) and of
+the derivative at one chain, the full-size flow through detailed routing and the ECO stage of
+release 1.0, release 1.1's ECO stage with its equivalence proof, and the grade's and the
+derivative's flows through the leakage recovery, side by side, each with its gates, early
+sign-off, floorplan and chain-order checks and equivalence proofs. On commit 54f9d3a it passed
+in a clean clone with an empty HOME in 28 minutes (run record 030).

@@ -244,8 +244,11 @@ Failed or unchecked
 - The four-state reset bench was run by hand only. The simulator with ``-D CHEST_CHAINS=1`` gave
   RESETX PASS on the derivative's RTL, and RESETX FAIL without it ("ID read gave 43480001, expected
   43480002"). We did not run the make check, whose derivative settings pass the define.
-- Releases 1.0, 1.1 and 1.3 ran the function groups only. Their gate-level runs with the new
-  bench, where the race counts core edges on the netlists, were not run.
+- Releases 1.0, 1.1 and 1.3 ran the function groups with this bench. Their gate-level runs
+  followed afterwards, on their released layouts (``signoff run signoff/NAME.toml --only
+  gatesim``): ``chest`` 22 of 22, ``chest_eco`` 24 of 24, ``chest_1600`` 24 of 24, all passing,
+  the race included on the netlists. A first try of release 1.0's stopped on a full disk in the
+  build folder and passed once space was freed.
 - The cycle of a COMMIT write is found, not known: a design that made the same-cycle pilot take the
   new set would move the boundary by one cycle and pass. The race is tested at one clock phase per
   trial and in ``keep_taps`` only.

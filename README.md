@@ -184,7 +184,8 @@ Open points and weaknesses:
   history bank's wrapper held high after writes) has no test; argued unreachable and probed
   in run record 027, not proved. The bench finds the cycle of a COMMIT's copy by racing, and
   does not check that `cfg_ack` rises within ten `cfg_clk` cycles of a request. Releases 1.0,
-  1.1 and 1.3 ran their function groups with the changed bench, not their gate-level runs.
+  1.1 and 1.3 passed their function groups and gate-level runs with the changed bench
+  (record 027), not yet a whole `make signoff` from a clean checkout.
 - Release 1.4 (derivative): no hand-off views yet, so the pin order is not checked against a
   built abstract; the power grid is release 1.0's pitches on the new outline (IR 1.23%),
   not designed further.

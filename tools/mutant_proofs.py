@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Mutated copies of a release's sources, their eqcheck jobs and verdicts, for make mutant-proofs."""
+import argparse
+import json
+import os
+import shutil
+import sys
+
+import yaml
+
+parser = argparse.ArgumentParser()
+parser.add_argument("step", choices=["names", "tops", "apply", "job", "verdict"])
+parser.add_argument("--list", required=True)
+parser.add_argument("--name")
+parser.add_argument("--top")
+parser.add_argument("--release", action="append", default=[], help="RELEASE=design description, once a release")
+parser.add_argument("--out")
+parser.add_argument("--template")
+parser.add_argument("--liberty", nargs="*", default=[])
+parser.add_argument("--hints")
+parser.add_argument("--threads", type=int, default=3)
+parser.add_argument("--budget", type=int, default=1200)
+parser.add_argument("--status")
+args = parser.parse_args()
+
+with open(args.list) as handle:
+    mutants = yaml.safe_load(handle)
+
+
+def fail(message):
+    label = f"{args.name} {args.top}" if args.top else args.name
+    print(f"FAIL {label}: {message}")
+    sys.exit(1)
+
+
+if args.step == "names":
+    print(" ".join(mutant["name"] for mutant in mutants))
+    sys.exit(0)
+
+mutant = next((item for item in mutants if item["name"] == args.name), None)
+if mutant is None:
+    fail(f"not in {args.list}")
+releases = dict(item.split("=", 1) for item in args.release)
+if mutant["release"] not in releases:
+    fail(f"no design description for release {mutant['release']}")
+design_path = releases[mutant["release"]]
+with open(design_path) as handle:
+    design = json.load(handle)
+
+# The whole design comes first, then the units of the list.
+proofs = [{"top": design["top"], "clocks": [clock["port"] for clock in design["clocks"]],
+           "reset": {item["port"]: 0 if item["active"] == "low" else 1
+                     for item in [design["reset"]] + (design.get("more_resets") or [])},
+           "hold": {"scan_en": 0}}] + (mutant.get("proofs") or [])
+
+if args.step == "tops":
+    print(" ".join(proof["top"] for proof in proofs))
+    sys.exit(0)
+
+# MUTATED COPY
+# An edit that does not match exactly once stops here, so a changed source is never proved as a copy
+# that no longer holds the mutant.
+if args.step == "apply":
+    root = os.path.dirname(design_path)
+    source = os.path.join(args.out, "src")
+    shutil.rmtree(source, ignore_errors=True)
+    golden = []
+    copied = []
+    for path in design["files"]:
+        inside = os.path.relpath(path, root) if root else path
+        target = os.path.join(source, inside)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(path, target)
+        golden.append(path)
+        copied.append(target)
+    for edit in mutant["edits"]:
+        target = os.path.join(source, edit["file"])
+        if target not in copied:
+            fail(f"{edit['file']} is not a source of release {mutant['release']}")
+        with open(target) as handle:
+            text = handle.read()
+        count = text.count(edit["find"])
+        if count != 1:
+            fail(f"{edit['file']}: the text to change is found {count} times, not once: {edit['find']!r}")
+        with open(target, "w") as handle:
+            handle.write(text.replace(edit["find"], edit["replace"]))
+    with open(os.path.join(args.out, "golden.txt"), "w") as handle:
+        handle.write(" ".join(golden) + "\n")
+    with open(os.path.join(args.out, "mutant.txt"), "w") as handle:
+        handle.write(" ".join(copied) + "\n")
+    print(f"{args.name}: release {mutant['release']}, {len(mutant['edits'])} edits in {source}")
+    sys.exit(0)
+
+proof = next((item for item in proofs if item["top"] == args.top), None)
+if proof is None:
+    fail(f"no proof on {args.top}")
+
+# JOB
+if args.step == "job":
+    def as_map(values):
+        return ", ".join(f"{port}: {value}" for port, value in (values or {}).items())
+
+    fields = {"TOP": args.top, "LIBERTY": ", ".join(f"'{os.path.realpath(path)}'" for path in args.liberty),
+              "CLOCKS": ", ".join(f"'{clock}'" for clock in proof["clocks"]), "RESET": as_map(proof["reset"]),
+              "RESET_CYCLES": str(proof.get("reset_cycles", 4)), "CONSTANTS": as_map(proof.get("hold")),
+              "HINTS": os.path.realpath(args.hints), "THREADS": str(args.threads),
+              "BUDGET": str(args.budget)}
+    with open(args.template) as handle:
+        job = handle.read()
+    for key, value in fields.items():
+        job = job.replace(f"@{key}@", value)
+    with open(os.path.join(args.out, "job.yaml"), "w") as handle:
+        handle.write(job)
+    sys.exit(0)
+
+# VERDICT
+def read_trace(path):
+    """Values by scope and name, one a frame, from eqcheck's VCD of a difference."""
+    codes, values, scope, frame, current = {}, {}, None, -1, {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                scope = words[2]
+            elif words[0] == "$var":
+                codes.setdefault(words[3], []).append((scope, words[4]))
+            elif words[0].startswith("#"):
+                if frame >= 0:
+                    for key, value in current.items():
+                        values.setdefault(key, []).append(value)
+                frame += 1
+            elif words[0][0] in "01xz" and len(words) == 1:
+                for key in codes.get(words[0][1:], []):
+                    current[key] = words[0][0]
+    for key, value in current.items():
+        values.setdefault(key, []).append(value)
+    return values
+
+
+# The witness lists the one-bit inputs frame by frame from the reset, from the trace of the difference,
+# which also holds the outputs of both designs. Any other end, an undecided proof included, fails.
+label = f"{args.name} {args.top}"
+try:
+    with open(os.path.join(args.out, "report.json")) as handle:
+        report = json.load(handle)
+except (OSError, ValueError) as error:
+    fail(f"no report ({error}), exit {args.status}")
+verdict = report.get("verdict")
+wall = report.get("resources", {}).get("wall_s")
+timing = f"{wall:.0f} s" if isinstance(wall, (int, float)) else "no time reported"
+if args.status == "0" and verdict == "EQUIVALENT":
+    print(f"PASS {label}: equivalent from the reset, {timing}")
+    sys.exit(0)
+differences = report.get("comparison", {}).get("differences", [])
+if args.status == "1" and verdict == "NOT-EQUIVALENT" and differences:
+    first = differences[0]
+    trace = os.path.join(args.out, "trace.vcd")
+    frame = int(first.get("frames") or 0)
+    ports = {}
+    with open(os.path.join(args.out, "in", "ref.v")) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if words and words[0] in ("input", "output"):
+                ports[words[-1]] = words[0]
+    with open(os.path.join(args.out, "witness.txt"), "w") as handle:
+        handle.write(f"{label}: {first.get('candidate')} differs in frame {frame}\n\n")
+        if os.path.exists(trace):
+            values = read_trace(trace)
+            width = max(len(row) for row in values.values())
+            handle.write(f"{'frame':24} " + "".join(str(index % 10) for index in range(width)) + "\n")
+            for (scope, name), row in sorted(values.items()):
+                if scope == "golden" and ports.get(name.split("[")[0]) == "input" and "[" not in name:
+                    handle.write(f"{name:24} {''.join(row)}\n")
+        else:
+            handle.write("no trace was written\n")
+    print(f"FAIL {label}: differs at {first.get('candidate')} in frame {first.get('frames')}, {timing}, "
+          f"witness in {args.out}/witness.txt")
+    sys.exit(1)
+print(f"FAIL {label}: {verdict}, exit {args.status}, {timing}: {report.get('why', '')}")
+sys.exit(1)

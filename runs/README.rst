@@ -290,6 +290,16 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      -
      -
      - Bench at one chain, the TAPS_KEPT bound and a COMMIT against a first pilot
+   * - 028
+     - 16391d3 (sources), b73a76d (target)
+     - mutant proofs by the equivalence checker: none proved, 96 observable
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutant proofs
    * - 029
      - 41f91cf
      - synthesis at one chain, outline frozen

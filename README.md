@@ -177,9 +177,14 @@ Open points and weaknesses:
   from release 1.2's, so test patterns must be made again.
 - Releases 1.2 and 1.3: the deeper tree (336 ps insertion at SS against 380 ps) that keeps
   the tree-pin slew under 60 ps leaves the top level 49 ps more latency than release 1.1.
-- Releases 1.1 to 1.3: in a second mutant draw (not the sign-off's), the mutant on the load
-  condition of the denoiser's KEEP_ALL copy (104) survives, argued unreachable from the
-  documents, not proved, and mutant 96 of that draw was not looked into.
+- Releases 1.1 to 1.3: in a second mutant draw (not the sign-off's), mutant 104 (load
+  condition of the denoiser's KEEP_ALL copy) survives; its proof by the equivalence checker
+  (`make mutant-proofs`, run record 028) ended undecided, so it rests on the argument that
+  KEEP_ALL changes only at a first pilot, which cannot come during a denoise pass. Mutant 96
+  of that draw (the profile-valid context stuck at 1) is observable: a PROF_DATA read during
+  the denoise pass after a restart can return the tap after the pass instead of before, which
+  the interface document allows, so no test written from the documents kills it; it has no
+  test. The draw's other survivors (9, 10, 24, 95, 97, 99) were not looked into.
 - Release 1.4 (derivative): survivor 15 of its mutant draw (the read-pending flag of the first
   history bank's wrapper held high after writes) has no test; argued unreachable and probed
   in run record 027, not proved. The bench finds the cycle of a COMMIT's copy by racing, and
@@ -195,9 +200,12 @@ Open points and weaknesses:
 - Power and IR drop rest on the SRAMs' typical-only views and the specification's macro
   power, so they are estimates; the power figure counts the SRAMs twice (integration notes).
   SRAM paths are timed from typical views derated by 10%.
-- Two mutants survive the sign-off's draw: the SRAM wrapper's read-data hold path and the
-  sequencer's Doppler lag register. Neither reaches a port, argued from the RTL and probes in
-  run record 015, not proved; they have no test.
+- Two mutants survive the sign-off's draw: the SRAM wrapper's read-data hold path (4) and the
+  sequencer's Doppler lag register (98), and the same two in the derivative's draw. Their
+  whole-design proofs by the equivalence checker ended undecided within 1,200 s each, also
+  with the Doppler lag's relation written out as hints in three trials (run record 028); the
+  argument that neither reaches a port rests on the RTL and on simulation (records 015 and
+  028), not on a proof. They have no test.
 - The equivalence proof compares with `scan_en` held at 0. Shift mode is checked only by the
   scan shift simulation, which leaves the switch between shift and capture, shift under
   reset and the fault coverage unchecked (`tools/README.rst`, Equivalence). The reference

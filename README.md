@@ -67,8 +67,12 @@ with its own checks and hand-off; it then builds the derivative and signs it off
 checks (no hand-off yet). From a clean clone of commit 47e4bde with an empty build
 folder it ended with status 0: SIGNOFF PASS for `chest` (30 checks), `chest_eco` (31) and
 `chest_1600` (30), every own check and hand-off check passing on all three layouts, and the
-DEFs of releases 1.0 and 1.1 equal to their earlier builds byte for byte. Later commits change
-documents and records only. No sign-off item is pending.
+DEFs of releases 1.0 and 1.1 equal to their earlier builds byte for byte. Later commits add the
+one-chain derivative and change the bench, a floorplan script (a setting whose default is
+release 1.0's) and the project's checks: the releases' layouts rebuild byte for byte from them
+(run record 030), and their function groups and gate-level runs pass with the changed bench
+(record 027). A whole `make signoff` from a clean clone of the current head, which now ends
+with the derivative, was not run. No sign-off item is pending.
 
 Release 1.0's figures are those of its release run (run record 016, commit a575674), release
 1.1's those of run record 017 (commit 7e4570c). Release 1.2's are from the grade's layout of

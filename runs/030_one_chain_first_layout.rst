@@ -228,6 +228,15 @@ setting whose default is release 1.0's), so the releases' floorplan stages ran a
 - In a clean clone of release 1.2's commit c5124e6, ``make grade-gds``: every stage DEF
   (2_floorplan to 7_eco) equals release 1.2's build byte for byte.
 
+Clean checkout
+--------------
+
+``make signoff-1ch THREADS=8`` in a clean clone of commit 725738d with an empty build folder
+(release 1.1's copy, the derivative's copy, flow to GDS, whole sign-off, own checks) ended with
+status 0 in 1,117 s: ``SIGNOFF PASS chest_1ch: 29 passed``, the record check now comparing 17
+figures with ``runs/signoff.csv`` and passing, and every own check passing. Every stage DEF
+equals the working build's byte for byte.
+
 CI
 --
 

@@ -57,7 +57,9 @@ with `CHAINS` = 1 (the only RTL change, `onechain/rtl.patch` on release 1.1's co
 synthesis of 41,422 cells (run record 029). Its bench runs every test at one chain against the
 model (record 027), and its first layout (commit 41f91cf) gave SIGNOFF PASS for
 `signoff/chest_1ch.toml` on the first full pass with the one-chain bench, with every own check
-passing (record 030). Still to come for release 1.4: closure work beyond the first pass if
+passing (record 030). From a clean clone of commit 725738d, `make signoff-1ch` rebuilt the same
+layout byte for byte and gave SIGNOFF PASS (29 checks, the record check included) with every
+own check passing. Still to come for release 1.4: closure work beyond the first pass if
 needed, the hand-off views (LEF, Liberty, SPEF, constraints, chain report), the integration
 notes for four instances, and a release run from a clean checkout.
 

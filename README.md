@@ -271,5 +271,5 @@ coverage and mutants of releases 1.0 and 1.1 (the grade runs release 1.1's RTL a
 the derivative at one chain, the full-size flow through detailed routing and the ECO stage of
 release 1.0, release 1.1's ECO stage with its equivalence proof, and the grade's and the
 derivative's flows through the leakage recovery, side by side, each with its gates, early
-sign-off, floorplan and chain-order checks and equivalence proofs. On commit 54f9d3a it passed
-in a clean clone with an empty HOME in 28 minutes (run record 030).
+sign-off, floorplan and chain-order checks and equivalence proofs. On commit 1329edf it passed
+in a clean clone with an empty HOME in 22 minutes (on 54f9d3a in 28 minutes, run record 030).

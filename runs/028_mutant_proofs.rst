@@ -111,9 +111,10 @@ Results
      - differs (denoiser)
      - differs in a directed run (below)
 
-No mutant is proved. The unit differences are the ones the records expected. They show what a
-unit's inputs must do, not what the ports do, and each witness is a few cycles from the reset
-(two frames a cycle):
+No mutant is proved. The unit differences were to be expected: for 4 and 98 the unit's output
+is the mutated register itself, and for 104 and 96 the unit's inputs are free. They show what
+a unit's inputs must do, not what the ports do, and each witness is a few cycles from the
+reset (two frames a cycle):
 
 - 4: a read, then any cycle without a read result, after which bit 59 differs. The wrapper's
   output is the mutated register itself.
@@ -130,20 +131,26 @@ Why the whole-design proofs end undecided
 -----------------------------------------
 
 In each case the search gave up without a relation between the two designs' registers. The
-changed register differs in reachable states, and the difference is masked only by invariants
-of other units. For 98 we wrote the relation out and gave it to the checker as hints: the
-mutant's ``dop_lag`` equals the lag of the front symbol's context in every forward-pass cycle
-after the first and equals the release's otherwise, the transform is idle with ``done_q`` low
-whenever the sequencer is outside its two transform states or in their first cycle, the
-transform's ``last_q``, ``final_write_q`` and ``done_q`` never stand two at once, no first
-pilot arrives outside the empty and ingress states, and the ingress accepts nothing from a
-symbol's last pilot until its ``complete``. Three trials ran 16 to 20 min each and none ended:
-with the release's clock-gate inference the checker's step proved 38,967 of 63,434 goals; with
-the inference off, 47,409 of 62,796; with the denoiser, output unit, register file and bridge
-as boxes, 22,677 of 31,793. Each left goals undecided within the budget and one output
-(``est_data[0]``, ``cfg_ack``, ``est_valid``) false in a state that the relation allows but no
-run reaches, so the relation still lacks lines outside the mutant's cone. The hints, the boxes
-and the synthesis without clock-gate inference are not in the target.
+changed register differs in reachable states, and as we read the RTL the difference is masked
+only by invariants of other units, or, for 96, not masked at all (below). For 98 we wrote the
+relation out and gave it to the checker as hints:
+
+- the mutant's ``dop_lag`` equals the lag of the front symbol's context in every forward-pass
+  cycle after the first, and equals the release's in every other cycle,
+- the transform is idle, with ``done_q`` low, whenever the sequencer is outside its two
+  transform states or in their first cycle,
+- the transform's ``done_q`` is never high beside ``final_write_q``, nor ``final_write_q``
+  beside ``last_q``,
+- no first pilot arrives outside the empty and ingress states,
+- the ingress accepts nothing from a symbol's last pilot until that symbol's ``complete``.
+
+Three trials ran 16 to 20 min each and none ended. With the release's clock-gate inference
+the checker's step proved 38,967 of 63,434 goals, with the inference off 47,409 of 62,796, and
+with the denoiser, output unit, register file and bridge as boxes 22,677 of 31,793. Each left
+goals undecided within the budget and one output false in a state that the relation allows
+but no run reaches (``est_data[0]``, ``cfg_ack``, ``est_valid``), so the relation still lacks
+lines outside the mutant's cone. The hints, the boxes and the synthesis without clock-gate
+inference are not in the target.
 
 Mutant 96 is observable
 -----------------------
@@ -151,8 +158,8 @@ Mutant 96 is observable
 In a pass that follows a restart the release writes ``prof_ram`` in one cycle of four and the
 mutant also reads it in the cycle before. A PROF_DATA read waits for a cycle that the pass
 leaves free, so a read that would issue in that cycle waits two cycles, and if the pass
-writes the read's word in between, it returns the new tap instead of the old one. The bench's
-runs never read PROF_DATA during such a pass. The directed run took the release 1.1
+writes the read's word in between, it returns the new tap instead of the old one. None of
+the bench's runs showed a port difference. The directed run took the release 1.1
 ``workload`` case, added after the first symbol's last pilot a PROF_ADDR write of 432 and 400
 PROF_DATA reads without expected data, and ran the mutated copy beside the release RTL:
 
@@ -166,7 +173,7 @@ PROF_DATA reads without expected data, and ran the mutated copy beside the relea
      - 444
      - 446
    * - ``cfg_rdata`` after that read
-     - 0x0000_0000 (tap 432 before the pass)
+     - 0x0000_0000 (tap 432 before the pass, zero from the simulation's start)
      - 0x0000_001C (tap 432 of this pass)
    * - first port difference
      - 

@@ -9,14 +9,15 @@ with the equivalence checker instead of a test: a proof that the mutated design 
 release's RTL from the reset, or a difference that a test can follow. The new target is
 ``make mutant-proofs`` (the Tools document, section "Mutant proofs").
 
-Runs: on commit 16391d3 (the release 1.1 copy from ``make eco-src`` at that commit), on three
-cores: ``signoff run CONFIG --only mutants`` for ``signoff/chest.toml``,
+Runs: the draws on commit 16391d3 (the release 1.1 copy from ``make eco-src`` at that
+commit), on three cores: ``signoff run CONFIG --only mutants`` for ``signoff/chest.toml``,
 ``signoff/chest_eco.toml`` and ``signoff/chest_eco.toml --seed 2``, each with its own
-``--out``; ``make mutant-proofs``; the same target on a list with one observable mutant; and
-side-by-side simulations of each mutated copy with the release RTL under the bench's runs,
-in a scratch folder that is not part of the project. The bench changed afterwards (commit
-378f028), so the draws' verdicts below are those of the earlier bench. The RTL of both
-releases did not change.
+``--out``. Then ``make mutant-proofs`` twice, first on 16391d3 and again with the target's
+final scripts on commit 1054aa4, whose RTL of both releases equals 16391d3's; the same target
+on a list with one observable mutant; and side-by-side simulations of each mutated copy with
+the release RTL under the bench's runs, in a scratch folder that is not part of the project.
+The bench changed after the draws (commit 378f028), so the draws' verdicts below are those of
+the earlier bench.
 
 The mutants
 -----------
@@ -72,20 +73,22 @@ job and passed in 18 s.
 Results
 -------
 
-``make mutant-proofs`` failed (exit 2) after 94 min::
+The second run of ``make mutant-proofs`` failed (exit 2) after 91 min::
 
-   FAIL r10_m4_xf_ram_hold chest: INCONCLUSIVE, exit 2, 895 s: no answer within the budget: the search for a relation used up its share at 894 s; no relation between the registers was found
+   FAIL r10_m4_xf_ram_hold chest: INCONCLUSIVE, exit 2, 867 s: no answer within the budget: the search for a relation used up its share at 865 s; no relation between the registers was found
    FAIL r10_m4_xf_ram_hold chest_sram_256x64: differs at rdata[59] in frame 8, 1 s
-   FAIL r10_m98_dop_lag chest: INCONCLUSIVE, exit 2, 893 s: ...
+   FAIL r10_m98_dop_lag chest: INCONCLUSIVE, exit 2, 902 s: ...
    FAIL r10_m98_dop_lag chest_seq: differs at dop_lag[0] in frame 22, 2 s
-   FAIL r11_m4_xf_ram_hold chest: INCONCLUSIVE, exit 2, 897 s: ...
+   FAIL r11_m4_xf_ram_hold chest: INCONCLUSIVE, exit 2, 884 s: ...
    FAIL r11_m4_xf_ram_hold chest_sram_256x64: differs at rdata[59] in frame 8, 1 s
-   FAIL r11_m98_dop_lag chest: INCONCLUSIVE, exit 2, 924 s: ...
+   FAIL r11_m98_dop_lag chest: INCONCLUSIVE, exit 2, 889 s: ...
    FAIL r11_m98_dop_lag chest_seq: differs at dop_lag[0] in frame 22, 2 s
-   FAIL r11_s2_m104_keep_all chest: INCONCLUSIVE, exit 2, 929 s: ...
-   FAIL r11_s2_m104_keep_all chest_denoise: differs at dn_xf_wdata[226] in frame 42, 7 s
-   FAIL r11_s2_m96_prof_valid chest: INCONCLUSIVE, exit 2, 945 s: ...
-   FAIL r11_s2_m96_prof_valid chest_denoise: differs at dn_prof_ce in frame 18, 7 s
+   FAIL r11_s2_m104_keep_all chest: INCONCLUSIVE, exit 2, 894 s: ...
+   FAIL r11_s2_m104_keep_all chest_denoise: differs at dn_xf_wdata[226] in frame 42, 6 s
+   FAIL r11_s2_m96_prof_valid chest: INCONCLUSIVE, exit 2, 886 s: ...
+   FAIL r11_s2_m96_prof_valid chest_denoise: differs at dn_prof_ce in frame 18, 6 s
+
+The first run (94 min) gave the same verdicts, with whole-design proofs of 893 s to 945 s.
 
 .. list-table::
    :header-rows: 1
@@ -95,19 +98,19 @@ Results
      - unit
      - ports, by simulation
    * - 4, release 1.0 and 1.1
-     - undecided, 895 s and 897 s
+     - undecided, 867 s and 884 s
      - differs (SRAM wrapper)
      - no difference in the 11 runs (release 1.0)
    * - 98, release 1.0 and 1.1
-     - undecided, 893 s and 924 s
+     - undecided, 902 s and 889 s
      - differs (sequencer)
      - no difference in the 11 runs (release 1.0)
    * - 104
-     - undecided, 929 s
+     - undecided, 894 s
      - differs (denoiser)
      - no difference in the 12 runs
    * - 96
-     - undecided, 945 s
+     - undecided, 886 s
      - differs (denoiser)
      - differs in a directed run (below)
 

@@ -16,8 +16,8 @@ commit), on three cores: ``signoff run CONFIG --only mutants`` for ``signoff/che
 final scripts on commit 1054aa4, whose RTL of both releases equals 16391d3's; the same target
 on a list with one observable mutant; and side-by-side simulations of each mutated copy with
 the release RTL under the bench's runs, in a scratch folder that is not part of the project.
-The bench changed after the draws (commit 378f028), so the draws' verdicts below are those of
-the earlier bench.
+The bench changed after the draws (commit 378f028). The three draws ran again on commit
+f70c184 with the changed bench and left the same survivors with the same counts.
 
 The mutants
 -----------
@@ -213,6 +213,4 @@ Failed or unchecked
   simulated this way.
 - The proof covers the synthesis of each mutated copy. That it equals the copy's RTL rests on
   the synthesis tool's self-check.
-- The draws ran on the bench before commit 378f028. Their verdicts on the present bench were
-  not run.
 - Survivors 9, 10, 24, 95, 97 and 99 of the seed-2 draw were not looked into.

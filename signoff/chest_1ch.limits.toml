@@ -64,3 +64,8 @@ max = 17000
 [[goal]]
 figure = "bench_est_bubble_cycles"
 max = 0
+
+# Outline fixed at the first full pass: die 194.40 x 129.60 um around a 190.08 x 125.28 um core (3:2, 63% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 25195

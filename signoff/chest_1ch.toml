@@ -76,10 +76,3 @@ workload = "test=workload,cases=cases"
 # HAND-OFF VIEWS
 # The derivative's abstract and timing models are its own; they are committed in a folder of the release, and
 # compared here, once its outline is frozen and its layout closed.
-
-# OUTLINE
-# Frozen from the first synthesis at one chain (run record 029): die 194.40 x 129.60 um around a 190.08 x 125.28 um
-# core (3:2 on the 2.16 um grid, 63.4% utilization).
-[[goal]]
-figure = "die_area_um2"
-max = 25195

@@ -9,6 +9,9 @@ HANDOFF_SDC_shift := $(SDC_SHIFT)
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 # The sign-off run whose port slacks the hand-off constraints must give again.
 HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
+# The interface document's section with this layout's pin order, and the settings that place its pins.
+HANDOFF_PIN_ORDER ?= Pin order
+HANDOFF_SETTINGS ?= flow/settings.tcl
 # Which extractor writes the hand-off SPEF: laypnr's own in the corner sessions (layout), or openroad's
 # extract_parasitics on the final DEF with sign-off's rules and cut resistances (openroad), whose SPEF the corner
 # sessions then read for the timing models.
@@ -34,15 +37,18 @@ define run_handoff
 	@grep -h '^FLOW' $(HANDOFF_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: handoff handoff-views handoff-check-sdc
+.PHONY: handoff handoff-views handoff-check-views handoff-check-sdc
 handoff-views: $(HANDOFF_VIEWS)
 
-handoff: handoff-views scripts/check_handoff.py
+# The views among themselves and against the layout and the pin order; then the constraints against the sign-off.
+handoff: handoff-check-views
+	@$(MAKE) --no-print-directory handoff-check-sdc
+
+handoff-check-views: handoff-views scripts/check_handoff.py
 	python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --design $(DESIGN) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
 	    --sdc $(notdir $(HANDOFF_SDCS)) --corners $(HANDOFF_CORNERS) --interface doc/interface.rst \
-	    --settings flow/settings.tcl > $(HANDOFF_DIR)/check.txt; \
+	    --pin-order "$(HANDOFF_PIN_ORDER)" --settings $(HANDOFF_SETTINGS) > $(HANDOFF_DIR)/check.txt; \
 	    status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status
-	@$(MAKE) --no-print-directory handoff-check-sdc
 
 # Test hand-off: the chain report that the scan checks read, once the final layout is seen to hold its order.
 $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(CHECK_CHAIN_REPORT) $(HANDOFF_DEF)

@@ -403,7 +403,9 @@ ONE_SIGNOFF := build/signoff/$(DESIGN)_1ch
 ONE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ONE_BUILD) RTL="$(ONE_RTL)" FLOW_GRADE_SETTINGS=$(ONE_SETTINGS) \
     FINAL=$(ONE_FINAL) CHECK_CHAIN_REPORT=$(ONE_CHAIN_REPORT) FLOORPLAN_SETTINGS="flow/settings.tcl $(ONE_SETTINGS)" \
     SIGNOFF_CONFIG=$(ONE_SIGNOFF_CONFIG) EARLY_OUT=$(ONE_SIGNOFF)_early HANDOFF_SIGNOFF=$(ONE_SIGNOFF) \
-    CHECK_SIGNOFF=$(ONE_SIGNOFF) PATHS_SIGNOFF=$(ONE_SIGNOFF) CHECK_MACROS=8 CHECK_RESET_X_CHAINS=$(ONE_CHAINS)
+    CHECK_SIGNOFF=$(ONE_SIGNOFF) PATHS_SIGNOFF=$(ONE_SIGNOFF) CHECK_MACROS=8 CHECK_RESET_X_CHAINS=$(ONE_CHAINS) \
+    HANDOFF_EXTRACTOR=openroad HANDOFF_PIN_ORDER="Pin order of the one-chain derivative" \
+    HANDOFF_SETTINGS="flow/settings.tcl $(ONE_SETTINGS)"
 
 .PHONY: 1ch-src 1ch-check-flow 1ch-function ci-1ch signoff-1ch 1ch-picture
 
@@ -436,15 +438,40 @@ $(ONE_DESIGN): $(ONE_BUILD)/stamps/src
 	signoff run $(ONE_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(ONE_SIGNOFF)_function
 
 # Landing: the derivative's layout with its gates, the early sign-off, the floorplan and chain-order checks on its
-# chain report, and the routed netlist's proof.
-ci-1ch: 1ch-check-flow 1ch-check-floorplan 1ch-check-scan-order 1ch-early 1ch-equiv
+# chain report, the routed netlist's proof, and its hand-off views against the layout, the pin order and the
+# committed copies.
+ci-1ch: 1ch-check-flow 1ch-check-floorplan 1ch-check-scan-order 1ch-early 1ch-equiv 1ch-handoff-check-views 1ch-rebuilt
 
-# The derivative's first full pass: the whole sign-off and the own checks on its own folder. Its hand-off views
-# come with closure.
-signoff-1ch: $(ONE_DESIGN)
-	@$(ONE_SUBMAKE) gds
+# The committed views against the ones just built, without the rest of the sign-off.
+.PHONY: 1ch-rebuilt
+1ch-rebuilt: 1ch-views
+	signoff run $(ONE_SIGNOFF_CONFIG) --only rebuilt --out $(ONE_SIGNOFF)_rebuilt
+
+# HAND-OFF VIEWS OF THE DERIVATIVE
+# Built from its final database in its own folder. The abstract, the timing models, the constraints by mode and
+# corner and the chain report are committed in the release's folder, and the sign-off compares them with a rebuild.
+# The GDS, the netlist and the SPEF are built beside them and not committed.
+ONE_VIEWS_DIR := views/release_1_4
+ONE_HANDOFF := $(ONE_BUILD)/handoff
+ONE_COMMITTED := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc)) \
+    $(DESIGN)_scan_chains.txt
+
+.PHONY: 1ch-views 1ch-views-commit
+
+1ch-views: $(ONE_DESIGN)
+	@$(ONE_SUBMAKE) gds handoff-views
+
+1ch-views-commit: 1ch-views
+	@mkdir -p $(ONE_VIEWS_DIR)
+	cp $(addprefix $(ONE_HANDOFF)/,$(ONE_COMMITTED)) $(ONE_VIEWS_DIR)/
+	@$(call check_view_stamps,$(addprefix $(ONE_VIEWS_DIR)/,$(ONE_COMMITTED)))
+
+# The derivative's whole sign-off, own checks and hand-off checks on its own folder.
+signoff-1ch: 1ch-views
 	signoff run $(ONE_SIGNOFF_CONFIG) --out $(ONE_SIGNOFF)
 	@$(ONE_SUBMAKE) checks
+	@$(ONE_SUBMAKE) handoff
 
 # The derivative's layout picture, beside the releases'.
 1ch-picture: doc/$(DESIGN)_1ch_layout.png

@@ -15,7 +15,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--sdc", nargs="+", required=True, help="the stand-alone constraints in --dir")
 parser.add_argument("--interface", required=True, help="the interface document with the frozen pin order")
-parser.add_argument("--settings", required=True)
+parser.add_argument("--pin-order", default="Pin order", help="the title of its section for this layout")
+parser.add_argument("--settings", nargs="+", required=True, help="layout settings, a later file overriding")
 parser.add_argument("--platform", default=os.path.expandvars("$FLOW_HOME/platforms/asap7"))
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--slow", default="ss")
@@ -140,20 +141,23 @@ if views["lef"]:
 # The interface document's table gives each edge its ports in order, bus bits from 0 up; its text gives the pitch
 # and the layers. The abstract's pins must stand exactly so.
 def settings_value(name):
-    with open(args.settings) as handle:
-        match = re.search(rf"^set\s+{name}\s+(\S+)", handle.read(), re.M)
-    if not match:
-        fail(f"{args.settings}: no {name}")
-        return None
-    return match.group(1)
+    value = None
+    for path in args.settings:
+        with open(path) as handle:
+            match = re.search(rf"^set\s+{name}\s+(\S+)", handle.read(), re.M)
+        if match:
+            value = match.group(1)
+    if value is None:
+        fail(f"{' '.join(args.settings)}: no {name}")
+    return value
 
 
 def interface_order():
     with open(args.interface) as handle:
         text = handle.read()
-    section = re.search(r"^Pin order\n-+\n(.*?)(?=^\S[^\n]*\n[=-]+\n)", text, re.S | re.M)
+    section = re.search(rf"^{re.escape(args.pin_order)}\n-+\n(.*?)(?=^\S[^\n]*\n[=-]+\n)", text, re.S | re.M)
     if not section:
-        fail(f"{args.interface}: no section Pin order")
+        fail(f"{args.interface}: no section {args.pin_order}")
         return None
     body = section.group(1)
     prose = " ".join(body.split())
@@ -161,7 +165,7 @@ def interface_order():
     layers = re.search(r"west and east pins on (M\d+) and south pins on (M\d+)", prose)
     rows = re.findall(r"^   \* - (west|east|north|south)\n     - (.*?)\n     - (.*?)\n(?=   \* |\Z|\n)", body, re.S | re.M)
     if not pitch or not layers or not rows:
-        fail(f"{args.interface}: Pin order has no pitch, layers or table rows")
+        fail(f"{args.interface}: {args.pin_order} has no pitch, layers or table rows")
         return None
     edges = {}
     for edge, order, placement in rows:
@@ -180,7 +184,7 @@ if order and die:
         rect = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", body)
         if rect:
             x0, y0, x1, y1 = (float(value) for value in rect.groups()[1:])
-            shapes[name.replace("\\", "")] = (rect.group(1), (x0 + x1) / 2, (y0 + y1) / 2)
+            shapes[name.replace("\\", "")] = (rect.group(1), (x0 + x1) / 2, (y0 + y1) / 2, (x0, y0), (x1, y1))
     listed = set()
     for edge, row in edges.items():
         bits = []
@@ -217,6 +221,27 @@ if order and die:
             target = None
         if target is not None and abs(middle - target) > pitch:
             fail(f"{views['lef']}: {edge} pins centred at {middle:.3f} um, not at {target:.3f} um")
+        # A derivative's table gives the count, the first and last pin's lower edge and the range in die
+        # coordinates.
+        count = re.search(r"^(\d+) pins", row["placement"])
+        if count and int(count.group(1)) != len(bits):
+            fail(f"{views['lef']}: {edge} edge has {len(bits)} pins, the table {count.group(1)}")
+        lows = [shapes[bit][3][along] for bit in bits]
+        highs = [shapes[bit][4][along] for bit in bits]
+        ends = re.search(r"from [xy] = ([\d.]+) um to ([\d.]+) um", row["placement"])
+        if ends:
+            first, last = float(ends.group(1)), float(ends.group(2))
+            if abs(lows[0] - first) > 0.0015 or abs(lows[-1] - last) > 0.0015:
+                fail(f"{views['lef']}: {edge} pins run from {lows[0]:.3f} to {lows[-1]:.3f} um, "
+                     f"not from {first:.3f} to {last:.3f} um")
+        bounds = re.search(r"range ([\d.]+) to ([\d.]+) um", row["placement"])
+        if bounds:
+            low, high = float(bounds.group(1)), float(bounds.group(2))
+            outside = [bit for bit, start, end in zip(bits, lows, highs) if start < low or end > high]
+            if outside:
+                fail(f"{views['lef']}: {edge} pins outside {low} to {high} um {outside[:5]}")
+        if count is None and (ends or bounds):
+            fail(f"{args.interface}: {edge} row gives positions without a pin count")
         anchor = re.search(r"starting two halos east of ``(\w+)``", row["placement"])
         if anchor:
             instance = None

@@ -74,5 +74,20 @@ reason = "held data, read only while the synchronized request or done level is s
 workload = "test=workload,cases=cases"
 
 # HAND-OFF VIEWS
-# The derivative's abstract and timing models are its own; they are committed in a folder of the release, and
-# compared here, once its outline is frozen and its layout closed.
+# The derivative's abstract, timing models, constraints by mode and corner and chain report are its own, committed
+# in the release's folder by make 1ch-views-commit, and built again by make 1ch-views before this run.
+[[rebuilt]]
+committed = "views/release_1_4/chest.lef"
+built = "$build/handoff/chest.lef"
+
+[[rebuilt]]
+committed = "views/release_1_4/chest_*.lib"
+built = "$build/handoff/chest_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_4/chest_*.sdc"
+built = "$build/handoff/chest_*.sdc"
+
+[[rebuilt]]
+committed = "views/release_1_4/chest_scan_chains.txt"
+built = "$build/handoff/chest_scan_chains.txt"

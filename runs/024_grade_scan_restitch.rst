@@ -116,5 +116,8 @@ rebuilt the adder's cones differently, and hold repair could not meet the port t
 without setup ("Unable to repair all hold checks within margin", hold -10.5 ps after the tree
 stage). Global route's repair then put three hold buffers behind the shared full adder, which
 cost the setup path 75 ps of cells. Both paths are port paths, which get no common-path
-credit against the reference register, so their window is the narrowest in the design. This
-is listed as open in the README; the next worst setup path is +21.2 ps.
+credit against the reference register, so their window is the narrowest in the design. The
+next worst setup path is +21.2 ps. This path was listed as open in the README after this run.
+It was closed by the ECO stage's tail step, which moved the three hold buffers onto the hold
+path's own branch (run record "1.6 GHz grade: leakage recovery on the repaired database",
+sign-off setup +13.4 to +19.9 ps design-wide).

@@ -84,7 +84,7 @@ record 018: the old report timed only the noise-floor unit's own paths and named
 self-loop, while the shift select's paths into the level registers had less slack.
 
 | target | limit | release 1.0 (016, a575674) | release 1.1 (017, 7e4570c) | release 1.2 (022, 8684177) | release 1.3 (026, fb7278f) |
-|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|
 | core_clk period | 0.709 ns (1.0, 1.1), 0.625 ns (1.2, 1.3) | setup slack +39.8 ps, all modes and corners | +38.9 ps | +17.4 ps at 0.625 ns | +19.9 ps at 0.625 ns |
 | hold | no negative slack | +11.7 ps at FF | +11.7 ps at FF | +14.5 ps at FF | +11.7 ps at FF |
 | RS symbol, last pilot to last estimate | 17,000 cycles | 12,358 cycles, 8.8 us (bench `test=workload`) | 12,358 cycles, 8.8 us, also with KEEP_ALL = 1 | 12,358 cycles, 7.7 us | 12,358 cycles, 7.7 us |

@@ -39,20 +39,25 @@ $(CHECK_SPEF): $(CHECK_DEF) scripts/check_extract.tcl
 	    if [ $$rc -ne 0 ] || [ ! -s $@ ]; then tail -5 $(CHECK_DIR)/extract.log; echo "FAIL extraction (exit $$rc)"; exit 1; fi
 
 # CLOCK TREE
-# One session a corner, so that no latency mixes corners; the three run side by side on one thread each.
-check-clock: $(CHECK_SPEF) scripts/check_clock.tcl scripts/check_load.tcl
-	@for corner in $(CHECK_CORNERS); do \
-	    ( CHECK_CORNER=$$corner CHECK_CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) \
+# One session a corner and mode, so that no latency mixes corners; the six run side by side on one thread each.
+check-clock: $(CHECK_SPEF) $(SDC_FUNC) $(SDC_SHIFT) scripts/check_clock.tcl scripts/check_load.tcl
+	@test -n "$(strip $(CHECK_CORNERS))" || { echo "FAIL check-clock: no corners in CHECK_CORNERS"; exit 1; }
+	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/clock_*_func.* $(CHECK_DIR)/clock_*_shift.*
+	@$(MAKE) --no-print-directory $(HANDOFF_GATE_VIEWS) > /dev/null
+	@for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	    if [ $$mode = func ]; then sdc=$(SDC_FUNC); seq=; else sdc=$(SDC_SHIFT); seq=$(abspath $(HANDOFF_GATE_DIR)); fi; \
+	    ( CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_CLOCK_MAX_INSERTION=$(CHECK_CLOCK_MAX_INSERTION) \
 	      CHECK_CLOCK_MAX_SKEW=$(CHECK_CLOCK_MAX_SKEW) \
-	      $(CHECK_ENV) CHECK_THREADS=1 $(CHECK_OPENROAD) \
-	      -log $(CHECK_DIR)/clock_$$corner.log scripts/check_clock.tcl > /dev/null 2>&1; \
-	      echo $$? > $(CHECK_DIR)/clock_$$corner.rc ) & \
-	done; wait; \
-	failed=0; for corner in $(CHECK_CORNERS); do \
-	    grep -h '^clock \|^FAIL ' $(CHECK_DIR)/clock_$$corner.log; \
-	    rc=$$(cat $(CHECK_DIR)/clock_$$corner.rc); \
-	    ( $(call check_verdict,$(CHECK_DIR)/clock_$$corner.log,check_clock $$corner: PASS,check-clock $$corner) ) || failed=1; \
-	done; exit $$failed
+	      $(CHECK_ENV) CHECK_SDC=$$sdc CHECK_SEQ_DIR=$$seq CHECK_THREADS=1 $(CHECK_OPENROAD) \
+	      -log $(CHECK_DIR)/clock_$${corner}_$$mode.log scripts/check_clock.tcl > /dev/null 2>&1; \
+	      echo $$? > $(CHECK_DIR)/clock_$${corner}_$$mode.rc ) & \
+	done; done; wait; \
+	failed=0; for corner in $(CHECK_CORNERS); do for mode in func shift; do \
+	    log=$(CHECK_DIR)/clock_$${corner}_$$mode.log; \
+	    grep -h '^clock \|^FAIL ' $$log; \
+	    rc=$$(cat $(CHECK_DIR)/clock_$${corner}_$$mode.rc); \
+	    ( $(call check_verdict,$$log,check_clock $$corner $$mode: PASS,check-clock $$corner $$mode) ) || failed=1; \
+	done; done; exit $$failed
 
 # CLOCK SLEW AT EVERY CLOCK-TREE PIN
 CHECK_CLOCK_MAX_SLEW ?= 60

@@ -527,6 +527,13 @@ writes ``wien_ram`` and the register port never writes ``prof_ram``.
 - A PROF_DATA read during a denoise pass returns the tap as stored in the
   cycle of the read, which is its value either before or after this pass
   updated it. The order is free, and either way the value is a whole tap.
+- This holds for the first denoise pass after a restart too. A read of a
+  tap that the pass has not yet written returns either the value left
+  from before the restart or the new tap P'(d) = p(d). This pass reads no
+  old tap, but like any pass it may hold ``prof_ram`` in two cycles of
+  every four, so a read may wait until after the write. Either outcome is
+  correct, and software that needs the new profile reads it after the
+  pass.
 - A WIEN_HI write to a word that a symbol's weight read also reads gives
   that symbol either the old or the new word. The order is free, word by
   word. To give each symbol one consistent table, software writes the

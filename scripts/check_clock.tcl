@@ -1,3 +1,4 @@
+set mode $::env(CHECK_MODE)
 set status [catch {
     source scripts/check_load.tcl
     set max_insertion $::env(CHECK_CLOCK_MAX_INSERTION)
@@ -42,11 +43,12 @@ set status [catch {
     }
     set register_skew [expr {[lindex $registers end 0] - [lindex $registers 0 0]}]
 
-    puts [format "clock %s: %d sinks (%d SRAMs), late insertion %.1f ps at %s" \
-        $corner [llength $late] $macros $insertion $latest]
-    puts [format "clock %s: earliest %.1f ps at %s" $corner $earliest_time $earliest]
-    puts [format "clock %s: earliest register %.1f ps at %s" $corner {*}[lindex $registers 0]]
-    puts [format "clock %s: skew %.1f ps over all sinks, %.1f ps over registers alone" $corner $skew $register_skew]
+    puts [format "clock %s %s: %d sinks (%d SRAMs), late insertion %.1f ps at %s" \
+        $corner $mode [llength $late] $macros $insertion $latest]
+    puts [format "clock %s %s: earliest %.1f ps at %s" $corner $mode $earliest_time $earliest]
+    puts [format "clock %s %s: earliest register %.1f ps at %s" $corner $mode {*}[lindex $registers 0]]
+    puts [format "clock %s %s: skew %.1f ps over all sinks, %.1f ps over registers alone" \
+        $corner $mode $skew $register_skew]
 
     set failures {}
     if {$insertion > $max_insertion} {
@@ -56,14 +58,14 @@ set status [catch {
         lappend failures [format "skew %.1f ps over %s ps" $skew $max_skew]
     }
     foreach failure $failures {
-        puts "FAIL clock $corner: $failure"
+        puts "FAIL clock $corner $mode: $failure"
     }
     if {[llength $failures]} { error "limits missed" }
 } message]
 
 if {$status} {
-    puts "check_clock $corner: FAIL ($message)"
+    puts "check_clock $corner $mode: FAIL ($message)"
     exit 1
 }
-puts "check_clock $corner: PASS"
+puts "check_clock $corner $mode: PASS"
 exit 0

@@ -24,7 +24,12 @@ foreach vt {LVT SLVT} {
     read_liberty [check_require $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]
     read_liberty [check_require $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz]
     read_liberty [check_require $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz]
-    read_liberty [check_require $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    # Shift mode reads clock gate views whose clock arcs hold with the test enable high.
+    if {[info exists ::env(CHECK_SEQ_DIR)] && $::env(CHECK_SEQ_DIR) ne ""} {
+        read_liberty [check_require $::env(CHECK_SEQ_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    } else {
+        read_liberty [check_require $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    }
 }
 # The SRAMs have one view for every corner.
 foreach master {fakeram_256x64 fakeram_256x128} {

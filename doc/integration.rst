@@ -7,7 +7,9 @@ instances, one per receive-antenna pair, each built with ``CHAINS`` = 2, placed 
 demodulator (west, pilots in) and the equalizer (east, estimates out). These notes say what the
 top level needs to place, connect, clock, power and time it.
 
-Every figure below, outside the sections "Release 1.1" and "Release 1.2: 1.6 GHz grade", is
+Every figure below, outside the sections "Release 1.1", "Release 1.3: the grade with hold
+buffers and leakage recovered", "Release 1.4: four instances of the one-chain derivative" and
+"Release 1.2: 1.6 GHz grade", is
 release 1.0's, from the final
 layout of commit f718ef9 (stage ``7_eco``): its whole sign-off (run record "Whole sign-off of
 the closure"), its own checks (``make checks``), and ``make handoff`` and ``make
@@ -214,6 +216,234 @@ Leakage at TT and SLVT share by unit, release 1.3 (``make report-leakage``):
    * - other units, clock tree
      - 14.7 uW
      - 0.4% of 10,538
+
+Release 1.4: four instances of the one-chain derivative
+=======================================================
+
+A modem with one estimator per receive antenna carries four instances of the one-chain
+derivative ``chest_1ch`` (``CHAINS`` = 1, top cell ``chest``), each between the demodulator
+and the equalizer of its antenna. Its function is release 1.1's at one chain (specification,
+section "One-chain derivative (release 1.4)"). Every figure of this section is from the
+derivative's final layout (``build/chest_1ch``, stage ``8_recover``), its whole sign-off and
+its own checks, as run record "Derivative closure run with the locked outline" gives them, and
+from ``make 1ch-views`` and ``make 1ch-handoff-report`` on it (run record "Derivative hand-off
+views").
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract LEF
+     - ``views/release_1_4/chest.lef``, 194.40 x 129.60 um
+   * - Liberty, SS, TT and FF
+     - ``views/release_1_4/chest_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - stand-alone constraints
+     - ``views/release_1_4/chest_MODE_CORNER.sdc``, modes ``func`` and ``shift``
+   * - scan chains
+     - ``views/release_1_4/chest_scan_chains.txt``
+   * - GDS, netlist, SPEF
+     - ``build/chest_1ch/handoff/chest.gds``, ``chest.v``, ``chest_CORNER.spef`` from ``make
+       1ch-views``
+
+The cell keeps the name ``chest``, as does the two-chain block, so a top level that holds
+both renames one in its own libraries. The views replace none of releases 1.0 to 1.3.
+
+Pins
+----
+
+The pin order is frozen (interface document, section "Pin order of the one-chain
+derivative"), and ``make 1ch-handoff`` holds the built abstract to it pin by pin: count,
+order, pitch, layer, first and last pin and the range of each edge. From the abstract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - first
+     - last
+   * - west
+     - 53 on M4
+     - ``pilot_valid`` at y = 69.888 um
+     - ``pilot_subcarrier[10]`` at y = 59.904 um
+   * - east
+     - 53 on M4
+     - ``est_valid`` at y = 25.008 um
+     - ``est_subcarrier[10]`` at y = 15.024 um
+   * - south
+     - 121 on M5
+     - ``core_clk`` at x = 82.080 um
+     - ``scan_out[15]`` at x = 105.120 um
+
+Positions are the lower edges of the pin shapes in die coordinates. Keep the top's own M4 and
+M5 wires off these rows except for the connections to the pins.
+
+Register port and thresholds
+----------------------------
+
+Each instance has its own register port on ``cfg_clk``, with the register map and the
+four-phase handshake of the interface document, and ``cfg_ack`` rises at most ten
+``cfg_clk`` cycles after ``cfg_req``. We expect the top level to decode one address window
+per instance and to drive each port from its own request. Writes that all four instances take
+alike may be sent to the four at once, with ``cfg_req`` dropped only when all four
+``cfg_ack`` are high and the next request raised only when all four are low. Reads go to one
+instance at a time, since each ``cfg_rdata`` is valid only during its own ``cfg_ack``. The
+ports of the four instances share ``cfg_clk`` and ``cfg_rst_n`` and keep the 4.5 ns budgets
+of each instance.
+
+At one chain each sum over antennas has half its terms. This changes the scale or the spread
+of some settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - at one chain
+     - driver
+   * - PROF_DATA
+     - one antenna's tap power, about half the two-chain profile for the same signal
+     - compares or adds the four instances' profiles itself
+   * - DENOISE.XSHIFT
+     - x(d) is at most 2^20 at the reset value 11, so the top bit of x is unused
+     - may set 10 to use the 21 bits, or keep 11
+   * - DENOISE.THRESH, S
+     - a ratio to a floor from the same profile, same meaning
+     - keeps the two-chain setting, checks the tap mask again at one chain
+   * - DENOISE.ALPHA
+     - same averaging over RS symbols, with half the terms in each symbol
+     - may set one higher for the profile's spread of a two-chain block, at half the
+       tracking speed (our estimate from the averaging, not measured)
+   * - TH_LAG1 to TH_LAG3
+     - ratios of C and P over 600 pilots instead of 1,200, same meaning
+     - keeps the two-chain thresholds, checks the class choice again at one chain
+
+ID reads 0x4348_0001, against 0x4348_0002 for the two-chain block, so software can tell the
+two apart.
+
+Clocks
+------
+
+Insertion delay and skew of ``core_clk`` from the own clock check (``make 1ch-checks``, with
+the constraints' BUFx4 driver on the port), over every sink with the SRAMs, beside release
+1.1's two-chain layout at the same period. Both modes give the same figures, since the tree
+is the same and shift mode only runs the clock at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, modes
+     - derivative, earliest sink to latest
+     - derivative skew
+     - release 1.1, earliest register to latest sink
+     - release 1.1 skew
+   * - SS, func and shift
+     - 218.2 to 252.2 ps
+     - 34.0 ps
+     - 259.2 to 284.7 ps
+     - 26.6 ps
+   * - TT, func and shift
+     - 159.2 to 185.1 ps
+     - 25.8 ps
+     - 188.3 to 208.3 ps
+     - 20.1 ps
+   * - FF, func and shift
+     - 125.0 to 147.2 ps
+     - 22.3 ps
+     - 146.9 to 164.8 ps
+     - 17.9 ps
+
+The derivative's tree is shallower than the two-chain block's, and its latest sink comes
+32 ps earlier at SS, 23 ps at TT and 18 ps at FF. A top level that balances four derivative
+instances with the demodulator and the equalizer on one ``core_clk`` aims each instance's
+``core_clk`` pin at the others' insertion less these figures, as for the two-chain block
+(section "Clocks"). The skew between instances adds to the 34 ps inside each one, against
+the specification's 60 ps over the block. The ports' reference registers in the stand-alone
+constraints lie at 209.4 to 243.3 ps at SS.
+
+Power
+-----
+
+The sign-off's workload run gives 70.0 mW per instance at TT. Like the two-chain block's
+figure it counts the SRAMs twice: the sign-off adds the specification's SRAM power to the
+Liberty power of every instance, in which the kit's SRAM views already charge their clock
+pins and leakage. ``make 1ch-handoff-report`` splits it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW per instance
+   * - SRAMs, specification's figure (5 x 3 + 3 x 5 mW)
+     - 30.0
+   * - SRAM views (clock pins and leakage)
+     - 31.4
+   * - registers and latches
+     - 3.71
+   * - clock tree buffers and clock gates
+     - 2.60, 0.24
+   * - other cells
+     - 2.05
+   * - total, sign-off
+     - 70.0
+   * - total with the SRAMs counted once, by the specification's figures
+     - 38.6
+
+For the top level's budget we take 38.6 mW per instance and 154.4 mW for four, as an
+estimate that rests on the specification's SRAM figures, against 66.8 mW per two-chain
+instance and 133.6 mW for two. The sign-off's 70.0 mW (280.1 mW for four) stays the bound for
+the block's own grid. Standard-cell leakage is 65.6 uW at TT and 611.6 uW at SS per instance.
+
+Power grid and IR drop
+----------------------
+
+The derivative's grid is derived for its outline in the specification (section "One-chain
+derivative (release 1.4)", "Power grid"): release 1.0's straps and pitch, since the power
+density is the same within 3%. At the block's edge the top level finds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width, pitch
+     - VDD centres
+     - VSS centres
+   * - M9
+     - vertical
+     - 1.6 um, 21.6 um
+     - x = 8.80 to 181.60 um, 9 straps
+     - x = 6.16 to 178.96 um, 9 straps
+   * - M8
+     - horizontal
+     - 1.6 um, 21.6 um
+     - y = 8.80 to 116.80 um, 6 straps
+     - y = 6.16 to 114.16 um, 6 straps
+
+Placing the four instances with their origins on a multiple of 21.6 um from the top's strap
+origin keeps their M9 straps under the top's. The block's own static drop at the sign-off's
+70.0 mW, with its straps as ideal sources, is 8.64 mV (1.23% of the sign-off's 0.7 V at TT).
+The specification allows 18.9 mV per rail (3% at 0.63 V), and the drops of the levels add, so
+the top level's grid and bumps may take 10.26 mV down to each instance's straps. Since the
+power figure counts the SRAMs twice, the block's share is on the safe side.
+
+Scan
+----
+
+Each instance has 16 chains between ``scan_in[i]`` and ``scan_out[i]``: chain 0 holds 627
+flops and chains 1 to 15 hold 626, 10,017 in all, within one flop of each other as the
+specification asks. Chain 0 inverts, since the kit's scan flop has only an inverted output;
+the other chains pass data unchanged. Chain 15 starts with the 88 ``cfg_clk`` flops and passes
+to ``core_clk`` through the lockup latch ``scan_lockup_15``. The chains are stitched along
+the built tree, and ``views/release_1_4/chest_scan_chains.txt`` gives their order, which the
+chain-order check traces on the final layout. Four instances give 64 chains. A top level that
+joins chain i of one instance to chain i of the next gets 16 chains of 2,504 or 2,508 flops,
+and puts a lockup latch at each join, since the instances' trees differ by the top's skew.
+``scan_mode`` and ``scan_en`` may be shared. Test patterns are made for the derivative's own
+chains.
 
 Release 1.2: 1.6 GHz grade
 ==========================
@@ -935,12 +1165,10 @@ CHAINS = 1
 
 With ``CHAINS`` = 1, ``pilot_data`` and ``est_data`` are 32 bits wide. One chain's
 transforms, history and their memories go, leaving 5 macros of 256x64 and 3 of 256x128 (30 mW
-of SRAM by the specification). The one-chain derivative ``chest_1ch`` (release 1.4, in
-progress) is that block in an outline of its own, 194.40 x 129.60 um, with its own pins and pin
-order (interface document, section "Pin order of the one-chain derivative"); none of the
-figures in these notes holds for it. Its first layout and sign-off are in run record 030. Its
-views, clock figures, power and the notes for four instances come with its hand-off at
-release 1.4.
+of SRAM by the specification). The one-chain derivative ``chest_1ch`` (release 1.4) is that
+block in an outline of its own, 194.40 x 129.60 um, with its own pins and pin order; none of
+the figures in the sections that follow holds for it. Section "Release 1.4: four instances of
+the one-chain derivative" gives its views, pins, clock, power, grid and scan.
 
 Scan
 ====

@@ -1406,9 +1406,37 @@ pair of macros on opposite edges that share an x range against the core
 height with their halos (design review, section One-chain derivative
 plan).
 
-The power grid is release 1.0's on the new outline: M1 and M2 rails,
-straps on M5 to M7 and the M8 and M9 mesh at a pitch of 21.6 um. The IR
-drop and the SLVT share after routing are set by the first full pass.
+Power grid
+----------
+
+The grid keeps release 1.0's layers, widths and pitches on the new
+outline: M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um, and
+the M8 and M9 mesh of 1.6 um straps at 21.6 um. We derived this from the
+power density, since the static drop of a mesh fed at its top straps
+grows with the current per unit area and with the square of the strap
+pitch:
+
+- Release 1.0 draws 121.8 mW over its 40,423 um2 core at the sign-off's
+  workload (3.01 mW per 1,000 um2) and dropped 1.19%.
+- The derivative draws about 58% of that power (eight SRAMs
+  against 14, half the per-chain logic) over 59% of the core area, so the
+  density, and with the same pitch the drop, stays about the same. The
+  first full pass gave 70.0 mW over 23,813 um2 (2.94 mW per 1,000 um2)
+  and 1.23%.
+- The 3% limit would allow a wider pitch, but the straps take few
+  tracks (M7 carries 5% of the signal wire and routed without
+  violations), and the drop left to the top level shrinks with every
+  point the block takes. We keep the pitch, so the block takes 8.6 of the
+  18.9 mV per rail.
+
+On this outline, with the core at 2.16 um and the mesh's offset of 4.0 um
+from the core's edge, VSS and VDD straps alternate 2.64 um apart. M9 has
+9 pairs across the width (VSS at x = 6.16 + 21.6k um, VDD 2.64 um east of
+each) and M8 6 pairs up the height (VSS at y = 6.16 + 21.6k um). The
+last VDD strap lies 12.80 um from the east and north die edges. A top
+level that places the block with its origin on a multiple of 21.6 um from
+its own strap origin finds the straps on its own pitch. The integration
+notes give the strap table.
 
 Clocking
 --------

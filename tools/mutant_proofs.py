@@ -3,13 +3,14 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import sys
 
 import yaml
 
 parser = argparse.ArgumentParser()
-parser.add_argument("step", choices=["names", "tops", "apply", "job", "verdict"])
+parser.add_argument("step", choices=["names", "tops", "apply", "files", "job", "verdict"])
 parser.add_argument("--list", required=True)
 parser.add_argument("--name")
 parser.add_argument("--top")
@@ -21,6 +22,7 @@ parser.add_argument("--hints")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--budget", type=int, default=1200)
 parser.add_argument("--status")
+parser.add_argument("--side", choices=["golden", "mutant"])
 args = parser.parse_args()
 
 with open(args.list) as handle:
@@ -47,15 +49,68 @@ design_path = releases[mutant["release"]]
 with open(design_path) as handle:
     design = json.load(handle)
 
-# The whole design comes first, then the units of the list.
+# The whole design comes first, unless the entry is a unit's own claim (whole_design: false), then the units of
+# the list. A unit with an environment is proved inside a wrapper of that name, written by the apply step.
 proofs = [{"top": design["top"], "clocks": [clock["port"] for clock in design["clocks"]],
            "reset": {item["port"]: 0 if item["active"] == "low" else 1
                      for item in [design["reset"]] + (design.get("more_resets") or [])},
-           "hold": {"scan_en": 0}}] + (mutant.get("proofs") or [])
+           "hold": {"scan_en": 0}}] if mutant.get("whole_design", True) else []
+proofs += mutant.get("proofs") or []
+for proof in proofs:
+    proof["name"] = f"{proof['top']}_env" if proof.get("environment") else proof["top"]
 
 if args.step == "tops":
-    print(" ".join(proof["top"] for proof in proofs))
+    print(" ".join(proof["name"] for proof in proofs))
     sys.exit(0)
+
+
+# ENVIRONMENT WRAPPER
+# The wrapper has the unit's own ports. Inputs and outputs that the environment names are cut from the ports
+# and reach the wrapper's logic as NAME_unit, so the assumption shapes the inputs and the outputs are seen
+# only where their consumers take them. Everything else is connected straight through.
+def unit_header(files, top):
+    for path in files:
+        with open(path) as handle:
+            text = handle.read()
+        found = re.search(rf"^module\s+{top}\b(.*?)\);", text, re.S | re.M)
+        if found:
+            return found.group(1)
+    fail(f"module {top} is not found in the release's sources")
+
+
+def write_environment(proof, files, target):
+    header = unit_header(files, proof["top"])
+    parameters = re.search(r"#\s*\((.*?)\)\s*\(", header, re.S)
+    ports = header[parameters.end():] if parameters else header[header.index("(") + 1:]
+    environment = proof["environment"]
+    cut = set(environment.get("inputs") or []) | set(environment.get("outputs") or [])
+    declarations, connections, internal = [], [], []
+    for line in ports.splitlines():
+        line = re.sub(r"//.*", "", line).strip().rstrip(",")
+        words = re.match(r"(input|output)\s+(.*?)\s*(\w+)$", line)
+        if not words:
+            continue
+        direction, kind, port = words.groups()
+        declarations.append(f"  {direction} {kind} {port}")
+        if port in cut:
+            internal.append(f"  {kind} {port}_unit;")
+            connections.append(f"    .{port}({port}_unit)")
+        else:
+            connections.append(f"    .{port}({port})")
+    missing = cut - {connection.split("(")[0].strip(" .") for connection in connections}
+    if missing:
+        fail(f"{proof['top']} has no port {', '.join(sorted(missing))}")
+    names = [re.match(r"\s*parameter\s+\w+\s+(\w+)", item).group(1)
+             for item in parameters.group(1).split(",")] if parameters else []
+    lines = [f"// {proof['top']} under the assumption: {environment['assumption']}",
+             f"module {proof['name']}" + (f" #({parameters.group(1).strip()})" if parameters else "") + " (",
+             ",\n".join(declarations), ");", ""] + internal + [""]
+    lines.append(f"  {proof['top']}" + (" #(" + ", ".join(f".{name}({name})" for name in names) + ")" if names else "")
+                 + " u_unit (")
+    logic = [f"  {line}" if line else "" for line in environment["logic"].rstrip().splitlines()]
+    lines += [",\n".join(connections), "  );", ""] + logic + ["", "endmodule", ""]
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
 
 # MUTATED COPY
 # An edit that does not match exactly once stops here, so a changed source is never proved as a copy
@@ -88,12 +143,25 @@ if args.step == "apply":
         handle.write(" ".join(golden) + "\n")
     with open(os.path.join(args.out, "mutant.txt"), "w") as handle:
         handle.write(" ".join(copied) + "\n")
+    for proof in proofs:
+        if proof.get("environment"):
+            write_environment(proof, golden, os.path.join(args.out, f"{proof['name']}.sv"))
     print(f"{args.name}: release {mutant['release']}, {len(mutant['edits'])} edits in {source}")
     sys.exit(0)
 
-proof = next((item for item in proofs if item["top"] == args.top), None)
+proof = next((item for item in proofs if item["name"] == args.top), None)
 if proof is None:
     fail(f"no proof on {args.top}")
+
+# FILES
+# Both sides of a wrapped unit read the same wrapper, written from the unmutated unit's ports.
+if args.step == "files":
+    with open(os.path.join(args.out, f"{args.side}.txt")) as handle:
+        files = handle.read().split()
+    if proof.get("environment"):
+        files.append(os.path.join(args.out, f"{proof['name']}.sv"))
+    print(" ".join(files))
+    sys.exit(0)
 
 # JOB
 if args.step == "job":
@@ -103,7 +171,8 @@ if args.step == "job":
     fields = {"TOP": args.top, "LIBERTY": ", ".join(f"'{os.path.realpath(path)}'" for path in args.liberty),
               "CLOCKS": ", ".join(f"'{clock}'" for clock in proof["clocks"]), "RESET": as_map(proof["reset"]),
               "RESET_CYCLES": str(proof.get("reset_cycles", 4)), "CONSTANTS": as_map(proof.get("hold")),
-              "HINTS": os.path.realpath(args.hints), "THREADS": str(args.threads),
+              "HINTS": ", ".join(f"'{os.path.realpath(path)}'" for path in [args.hints] + (proof.get("hints") or [])),
+              "THREADS": str(args.threads),
               "BUDGET": str(args.budget)}
     with open(args.template) as handle:
         job = handle.read()
@@ -151,7 +220,8 @@ verdict = report.get("verdict")
 wall = report.get("resources", {}).get("wall_s")
 timing = f"{wall:.0f} s" if isinstance(wall, (int, float)) else "no time reported"
 if args.status == "0" and verdict == "EQUIVALENT":
-    print(f"PASS {label}: equivalent from the reset, {timing}")
+    condition = " under its assumption" if proof.get("environment") else ""
+    print(f"PASS {label}: equivalent from the reset{condition}, {timing}")
     sys.exit(0)
 differences = report.get("comparison", {}).get("differences", [])
 if args.status == "1" and verdict == "NOT-EQUIVALENT" and differences:

@@ -182,13 +182,14 @@ ci-flow: gds check-flow check-floorplan early equiv
 # Whole sign-off from the sources: layout to GDS and the views that the sign-off compares with the committed ones,
 # the command, then the project's own checks and the hand-off views with their checks.
 # Release 1.0, then release 1.1 on its final database, then the 1.6 GHz grade, then the one-chain derivative, one
-# sign-off at a time.
+# sign-off at a time, and last the unit checks of the mutant proofs' environments in every bench run.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) signoff-release
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-1ch
+	$(MAKE) unit-checks-all
 
 signoff-release: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
@@ -510,3 +511,18 @@ $(ONE_CASES)/tests/cases/README.rst: $(ECO_DESIGN) onechain/model.patch FORCE
 
 1ch-model-test: $(ONE_DESIGN)
 	python3 -m pytest -q $(ONE_SRC)/model
+
+# UNIT CHECKS IN EVERY RUN
+# The environments of the mutants' unit proofs, checked in every core cycle of every bench run on the RTL of
+# release 1.0, release 1.1 and the derivative at one chain.
+UNIT_CHECKS := build/unit_checks
+
+.PHONY: unit-checks-all
+unit-checks-all: $(ONE_DESIGN)
+	$(MAKE) --no-print-directory unit-checks UNIT_CHECK_DIR=$(UNIT_CHECKS)/release_1_0
+	$(MAKE) --no-print-directory unit-checks UNIT_CHECK_DIR=$(UNIT_CHECKS)/release_1_1 RTL_FILES="$(ECO_RTL)" \
+	    BENCH_FILES=$(ECO_SRC)/tb/chest_tb.sv SIM_CASES=$(ECO_SRC)/tests/cases SIM_RUNS="$(ECO_SIM_RUNS)" \
+	    UNIT_CHECK_DEFINES="CHEST_UNIT_CHECKS CHEST_KEEP_ALL"
+	$(MAKE) --no-print-directory unit-checks UNIT_CHECK_DIR=$(UNIT_CHECKS)/derivative RTL_FILES="$(ONE_RTL)" \
+	    BENCH_FILES=$(ONE_SRC)/tb/chest_tb.sv SIM_CASES=$(ONE_SRC)/tests/cases SIM_RUNS="$(ECO_SIM_RUNS)" \
+	    UNIT_CHECK_DEFINES="CHEST_UNIT_CHECKS CHEST_KEEP_ALL CHEST_CHAINS=$(ONE_CHAINS)"

@@ -77,6 +77,8 @@ module chest_tb;
     .scan_out         (scan_out)
   );
 
+`include "tb/chest_unit_checks.svh"
+
   // SETTINGS
   string test_name = "";
   string cases_dir = "tests/cases";

@@ -472,6 +472,7 @@ ONE_COMMITTED := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(c
 signoff-1ch: 1ch-views
 	signoff run $(ONE_SIGNOFF_CONFIG) --out $(ONE_SIGNOFF)
 	@$(ONE_SUBMAKE) checks
+	@$(ONE_SUBMAKE) report-leakage
 	@$(ONE_SUBMAKE) handoff
 
 # The derivative's layout picture, beside the releases'.

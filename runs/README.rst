@@ -320,3 +320,23 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 7,931
      - One-chain derivative: first layout and first full pass
+   * - 031
+     - 5c3364e (clean clone)
+     - derivative to GDS, views, whole sign-off PASS with the locked die-area goal, own checks, hand-off
+     - +18.8
+     - 0
+     - +11.8
+     - 1
+     - 0
+     - 7,931
+     - One-chain derivative: closure with the locked outline
+   * - 032
+     - 3bdd241, 5c3364e
+     - derivative hand-off views, pin order against the abstract, rebuilt check
+     - +18.8
+     - 0
+     - +11.8
+     -
+     -
+     - 7,931
+     - One-chain derivative: hand-off views

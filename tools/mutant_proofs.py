@@ -163,15 +163,71 @@ if args.step == "files":
     print(" ".join(files))
     sys.exit(0)
 
+# HINTS
+# A hint may name a register of the netlist side by its source name (B:u_unit.keep_all_q). Synthesis numbers the
+# flip-flop's output net anew in every run and may keep the complement there, so the copy that eqcheck reads
+# names that net, inverted where the register table (ladder.txt) says so. A B: name that is neither a net of the
+# netlist nor a kept single-bit register stops the job, since eqcheck would drop the hints and go on without them.
+def netlist_names(path):
+    with open(path) as handle:
+        text = handle.read()
+    nets = set()
+    for found in re.finditer(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", text, re.M):
+        nets.add(found.group(1).lstrip("\\"))
+    pins = {}
+    for found in re.finditer(r"^\s*\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins[found.group(1).lstrip("\\")] = dict(re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", found.group(2)))
+    return nets, pins
+
+
+def register_table(stages):
+    table = {}
+    with open(os.path.join(stages, "ladder.txt")) as handle:
+        for line in handle:
+            columns = line.rstrip("\n").split("\t")
+            if len(columns) == 6 and not line.startswith(("#", "stage")):
+                table[columns[0]] = columns[1:5]
+    return table
+
+
+def write_hints(source, target, nets, pins, table):
+    def resolve(found):
+        name = found.group(1)
+        if name in nets or name.split("[")[0] in nets:
+            return found.group(0)
+        if name not in table or table[name][0] != "kept":
+            fail(f"{source}: B:{name} names neither a net of the netlist nor a kept register")
+        _, instance, pin, polarity = table[name]
+        net = pins.get(instance, {}).get(pin)
+        if net is None:
+            fail(f"{source}: register {name} is kept as {instance}, which has no pin {pin} in the netlist")
+        net = net.strip().lstrip("\\")
+        return f"~B:{net}" if polarity == "inverted" else f"B:{net}"
+
+    with open(source) as handle:
+        text = handle.read()
+    with open(target, "w") as handle:
+        handle.write(re.sub(r"\bB:([A-Za-z_][\w.$]*(?:\[\d+(?::\d+)?\])?)", resolve, text))
+
+
 # JOB
 if args.step == "job":
     def as_map(values):
         return ", ".join(f"{port}: {value}" for port, value in (values or {}).items())
 
+    hints = [os.path.realpath(args.hints)]
+    if proof.get("hints"):
+        nets, pins = netlist_names(os.path.join(args.out, "in", "net.v"))
+        table = register_table(args.hints)
+        for path in proof["hints"]:
+            target = os.path.join(args.out, "in", os.path.basename(path))
+            write_hints(path, target, nets, pins, table)
+            hints.append(os.path.realpath(target))
+
     fields = {"TOP": args.top, "LIBERTY": ", ".join(f"'{os.path.realpath(path)}'" for path in args.liberty),
               "CLOCKS": ", ".join(f"'{clock}'" for clock in proof["clocks"]), "RESET": as_map(proof["reset"]),
               "RESET_CYCLES": str(proof.get("reset_cycles", 4)), "CONSTANTS": as_map(proof.get("hold")),
-              "HINTS": ", ".join(f"'{os.path.realpath(path)}'" for path in [args.hints] + (proof.get("hints") or [])),
+              "HINTS": ", ".join(f"'{path}'" for path in hints),
               "THREADS": str(args.threads),
               "BUDGET": str(args.budget)}
     with open(args.template) as handle:

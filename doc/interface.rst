@@ -253,7 +253,11 @@ allowed anywhere.
   from the next cycle.
 - It rises again when that symbol's last output sweep starts, at the
   latest in the cycle in which that sweep first offers an estimate.
-- Abandoning a symbol for a tag error does not lower it.
+- Abandoning a symbol for a tag error does not lower it, with one
+  exception. When the pilot taken at the edge right after a symbol's first
+  pilot abandons that symbol, ``pilot_ready`` is low for one cycle, the
+  second after that pilot is taken, and high again in the next. The source
+  sees one cycle of backpressure, and no pilot is lost.
 
 
 Estimate link

@@ -11,7 +11,7 @@
    localparam logic [31:0] GAP_LIMIT_RESET = 32'h0020_0000;
    localparam logic [31:0] ID_VALUE = 32'h4348_0000 | CHAINS;
    localparam logic [127:0] EXPECT_END = '1;
-@@ -85,6 +89,8 @@
+@@ -88,6 +92,8 @@
    int ready_low_pct = 0;
    int pilot_gap_pct = 0;
    bit cfg_late = 1'b0;
@@ -20,7 +20,7 @@
  
    // STATE
    logic [127:0] events [0:EVENTS_MAX-1];
-@@ -104,6 +110,8 @@
+@@ -107,6 +113,8 @@
    longint last_pilot_cycles [$];
    longint rs_latency_max = 0;
    int rs_latency_count = 0;
@@ -29,10 +29,10 @@
    int rs_sent = 0;                             // symbols flagged complete in this segment
    int rs_done = 0;
    bit ready_always_high = 1'b1;
-@@ -116,6 +124,16 @@
- 
+@@ -120,6 +128,16 @@
    real cfg_req_time = 0.0;
    real cfg_ack_time = 0.0;
+   longint cfg_edges = 0;                       // rising edges of cfg_clk so far
 +  longint cfg_req_cycle = 0;
 +  longint cfg_ack_cycle = 0;
 +  longint cfg_free_cycle = 0;                  // cfg_ack seen low again
@@ -46,7 +46,7 @@
  
    // REPORTING
    function automatic void flag_error(string text);
-@@ -129,13 +147,15 @@
+@@ -133,6 +151,8 @@
    task automatic finish_run(input bit complete);
      if (run_over) return;
      run_over = 1'b1;
@@ -55,7 +55,8 @@
      $display("estimates received %0d of %0d expected, %0d events", estimates_seen, expect_count, event_count);
      if (rs_latency_count > 0)
        $display("FIGURE rs_latency_cycles %0d", rs_latency_max);
-     $display("FIGURE est_bubble_cycles %0d", bubble_cycles);
+@@ -141,7 +161,7 @@
+     show_ready_drops();
      if (!complete)
        flag_error("run did not complete");
 -    else if (test_name == "workload" && rs_latency_count == 0)
@@ -63,7 +64,7 @@
        flag_error("no RS symbol latency was measured");
      if (errors == 0)
        $display("BENCH PASS");
-@@ -240,7 +260,14 @@
+@@ -247,7 +267,14 @@
      end
      if (entry[117])
        in_sweep = 1'b0;
@@ -78,7 +79,7 @@
        rs_done++;
        if (last_pilot_cycles.size() == 0) begin
          flag_error($sformatf("estimate %0d ends an output pass with no flagged last pilot before it", expect_index));
-@@ -250,6 +277,9 @@
+@@ -257,6 +284,9 @@
          rs_latency_count++;
          if (latency > rs_latency_max)
            rs_latency_max = latency;
@@ -88,7 +89,7 @@
          if (ready_always_high && latency > longint'(RS_LATENCY_LIMIT))
            flag_error($sformatf("RS symbol latency %0d cycles exceeds %0d (estimate %0d)", latency, RS_LATENCY_LIMIT, expect_index));
        end
-@@ -347,6 +377,7 @@
+@@ -427,6 +457,7 @@
  
    always @(posedge cfg_ack) begin
      cfg_ack_time = $realtime;
@@ -96,7 +97,7 @@
      if (core_reset_seen && core_rst_n !== 1'b1)
        flag_error("cfg_ack rose while core_rst_n is low");
    end
-@@ -395,11 +426,20 @@
+@@ -551,11 +582,20 @@
    // REGISTER PORT DRIVER
    // Inputs change after a cfg_clk edge, 1 ns normally; with cfg_late the request moves at
    // 0.2 ns and cfg_wdata settles only at 4.4 ns, so the capture must wait for the next edge.
@@ -118,7 +119,7 @@
      if (!at_once) begin
        @(posedge cfg_clk);
        #(lead);
-@@ -408,6 +448,8 @@
+@@ -564,6 +604,8 @@
      cfg_addr = addr;
      cfg_req = 1'b1;
      cfg_req_time = $realtime;
@@ -127,7 +128,7 @@
      if (cfg_late) begin
        cfg_wdata = ~wdata;
        #(4.4 - lead);
-@@ -438,11 +480,14 @@
+@@ -594,11 +636,14 @@
          finish_run(1'b0);
        end
      end while (cfg_ack !== 1'b0);
@@ -144,7 +145,7 @@
    endtask
  
    task automatic cfg_check_reg(input logic [15:0] addr, input logic [31:0] mask, input logic [31:0] value,
-@@ -471,7 +516,15 @@
+@@ -627,7 +672,15 @@
      cfg_rst_n = 1'b1;
    endtask
  
@@ -160,7 +161,7 @@
      segment++;
      while (expect_index < expect_count && int'(expected[expect_index][127:120]) < segment)
        expect_index++;
-@@ -479,9 +532,44 @@
+@@ -635,9 +688,44 @@
      rs_sent = 0;
      rs_done = 0;
      in_sweep = 1'b0;
@@ -205,7 +206,7 @@
    task automatic drain(input int index);
      longint start;
      start = core_cycle;
-@@ -499,22 +587,48 @@
+@@ -655,22 +743,48 @@
    task automatic run_events();
      int index;
      bit done;
@@ -260,7 +261,7 @@
          default: begin
            flag_error($sformatf("event %0d has unknown kind %0d", index, word[127:124]));
            done = 1'b1;
-@@ -540,6 +654,212 @@
+@@ -696,6 +810,212 @@
        flag_error($sformatf("%0d flagged symbols ended with no output pass", last_pilot_cycles.size()));
    endtask
  
@@ -473,7 +474,7 @@
    // FILES
    task automatic load_files();
      string events_file;
-@@ -820,6 +1140,51 @@
+@@ -976,6 +1296,51 @@
      $display("reset_xfer: cfg_ack %0d cfg_clk edges after a core reset, %0d in scan mode", edges[0], edges[1]);
    endtask
  
@@ -525,7 +526,7 @@
    // MAIN
    initial begin : main
      int late;
-@@ -832,6 +1197,10 @@
+@@ -988,6 +1353,10 @@
      end
      if (test_name == "regs")
        cfg_late = 1;
@@ -536,7 +537,7 @@
      void'($value$plusargs("ready_low_pct=%d", ready_low_pct));
      void'($value$plusargs("pilot_gap_pct=%d", pilot_gap_pct));
      if ($value$plusargs("cfg_late=%d", late))
-@@ -862,15 +1231,27 @@
+@@ -1018,15 +1387,27 @@
          cfg_hold_part();
        end
      end

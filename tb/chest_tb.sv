@@ -29,6 +29,7 @@ module chest_tb;
   logic core_rst_n = 1'b1;
   logic pilot_valid = 1'b0;
   logic pilot_ready;
+  bit pilot_last = 1'b0;                       // the offered pilot is the 600th of its symbol
   logic [32*CHAINS-1:0] pilot_data = '0;
   logic [7:0] pilot_symbol = '0;
   logic [10:0] pilot_subcarrier = '0;
@@ -118,6 +119,7 @@ module chest_tb;
 
   real cfg_req_time = 0.0;
   real cfg_ack_time = 0.0;
+  longint cfg_edges = 0;                       // rising edges of cfg_clk so far
 
   // REPORTING
   function automatic void flag_error(string text);
@@ -135,6 +137,8 @@ module chest_tb;
     if (rs_latency_count > 0)
       $display("FIGURE rs_latency_cycles %0d", rs_latency_max);
     $display("FIGURE est_bubble_cycles %0d", bubble_cycles);
+    show_ack_bound();
+    show_ready_drops();
     if (!complete)
       flag_error("run did not complete");
     else if (test_name == "workload" && rs_latency_count == 0)
@@ -187,6 +191,7 @@ module chest_tb;
   initial begin : cfg_clock
     #(CFG_PHASE_NS);
     forever begin
+      cfg_edges++;
       cfg_clk = 1'b1;
       #(CFG_PERIOD_NS / 2.0);
       cfg_clk = 1'b0;
@@ -286,6 +291,12 @@ module chest_tb;
         end
       end
 
+      // A new estimate is on the port when none was held from the previous edge.
+      if (est_valid === 1'b1 && !hold_valid && core_rst_n === 1'b1 && core_rst_sampled === 1'b1 &&
+          opens_last_sweep(expect_index) && pilot_ready !== 1'b1)
+        flag_error($sformatf("pilot_ready is %b as the last sweep of symbol %02h offers its first estimate (entry %0d)",
+                        pilot_ready, expected[expect_index][106:99], expect_index));
+
       if (est_valid === 1'b1 && est_ready === 1'b1 && core_rst_n === 1'b1)
         check_estimate();
 
@@ -296,6 +307,16 @@ module chest_tb;
       core_rst_sampled = core_rst_n;
     end
   end
+
+  // Entry index starts a sweep that ends an RS symbol's output pass.
+  function automatic bit opens_last_sweep(input int index);
+    if (index >= expect_count || int'(expected[index][127:120]) != segment || !expected[index][118])
+      return 1'b0;
+    for (int i = index; i < expect_count; i++)
+      if (expected[i][117])
+        return expected[i][119];
+    return 1'b0;
+  endfunction
 
   // CORE OUTPUT CHECKS
   bit core_reset_seen = 1'b0;
@@ -313,6 +334,63 @@ module chest_tb;
       if ($isunknown(est_valid))
         flag_error("est_valid is unknown");
     end
+  end
+
+  // pilot_ready falls only after a symbol's 600th pilot, or with the core reset, or for exactly one cycle two edges
+  // after a symbol is left by the pilot right after its first pilot. The last case was found by this check and
+  // added to the interface document as the RTL behaves, so the bench counts and reports each one.
+  logic ready_sampled = 1'b0;
+  logic ready_reset_sampled = 1'b0;
+  bit last_taken = 1'b0;
+  bit first_taken = 1'b0;                      // the pilot taken at the edge before opens a symbol
+  logic [7:0] first_symbol = '0;
+  logic [10:0] first_subcarrier = '0;
+  bit left_one_ago = 1'b0;                     // that symbol was left by the next pilot
+  bit left_two_ago = 1'b0;
+  int ready_drops_counted = 0;
+  bit ready_back_due = 1'b0;                   // a counted drop must end at the next edge
+
+  function automatic void show_ready_drops();
+    if (ready_drops_counted > 0)
+      $display("pilot_ready: %0d one-cycle drops after a symbol left at its second pilot", ready_drops_counted);
+  endfunction
+
+  function automatic bit opens_symbol(input logic [7:0] symbol, input logic [10:0] subcarrier);
+    bit rs_position;
+    rs_position = symbol[7:3] <= 5'd19 && ((!symbol[3] && symbol[2:0] == 3'd2) ||
+                                           (symbol[3] && (symbol[2:0] == 3'd0 || symbol[2:0] == 3'd4)));
+    return rs_position && subcarrier == {10'd0, symbol[3] && symbol[2:0] == 3'd0};
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit taken;
+    bit left;
+    if (ready_back_due && core_rst_n === 1'b1 && pilot_ready !== 1'b1)
+      flag_error("pilot_ready stays low after its one-cycle drop for a symbol left at its second pilot");
+    ready_back_due = 1'b0;
+    if (core_rst_n === 1'b1 && ready_reset_sampled === 1'b1 && ready_sampled === 1'b1 && pilot_ready === 1'b0 &&
+        !last_taken) begin
+      if (left_two_ago) begin
+        ready_drops_counted++;
+        ready_back_due = 1'b1;
+        $display("pilot_ready dropped for one cycle at core cycle %0d after symbol %02h was left at its second pilot",
+                 core_cycle, first_symbol);
+      end else begin
+        flag_error("pilot_ready fell with no 600th pilot taken at the edge before");
+      end
+    end
+    taken = pilot_valid === 1'b1 && pilot_ready === 1'b1 && core_rst_n === 1'b1;
+    left = taken && first_taken && (pilot_symbol != first_symbol || pilot_subcarrier != first_subcarrier + 11'd2);
+    left_two_ago = left_one_ago;
+    left_one_ago = left;
+    last_taken = taken && pilot_last;
+    first_taken = taken && opens_symbol(pilot_symbol, pilot_subcarrier);
+    if (first_taken) begin
+      first_symbol = pilot_symbol;
+      first_subcarrier = pilot_subcarrier;
+    end
+    ready_sampled = pilot_ready;
+    ready_reset_sampled = core_rst_n;
   end
 
   always @(negedge core_rst_n) begin
@@ -353,6 +431,80 @@ module chest_tb;
       flag_error("cfg_ack rose while core_rst_n is low");
   end
 
+  // CFG_ACK BOUND
+  // Edges are counted from the one after cfg_req rises, so the ack may come at the tenth. An access
+  // with either reset low at any time from its request to its ack is counted apart and not timed,
+  // since the bound holds only when no reset intervenes.
+  localparam int ACK_EDGES_MAX = 10;
+  bit ack_window = 1'b0;
+  bit ack_window_reset = 1'b0;
+  bit ack_late = 1'b0;
+  longint ack_window_start = 0;
+  logic [15:0] ack_window_addr = '0;
+  int ack_checked = 0;
+  int ack_reset_between = 0;
+  int ack_dropped = 0;                         // cfg_req fell before cfg_ack with no reset
+  longint ack_edges_max = 0;
+
+  function automatic bit reset_active();
+    return core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1;
+  endfunction
+
+  always @(posedge cfg_req) begin
+    if (cfg_ack !== 1'b0) begin
+      flag_error($sformatf("cfg_req rose with cfg_ack %b", cfg_ack));
+    end else begin
+      ack_window = 1'b1;
+      ack_window_start = cfg_edges;
+      ack_window_reset = reset_active();
+      ack_window_addr = cfg_addr;
+      ack_late = 1'b0;
+    end
+  end
+
+  always @(negedge core_rst_n or negedge cfg_rst_n) begin
+    if (ack_window)
+      ack_window_reset = 1'b1;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (ack_window && !ack_window_reset && !ack_late && cfg_edges - ack_window_start > longint'(ACK_EDGES_MAX)) begin
+      ack_late = 1'b1;
+      flag_error($sformatf("no cfg_ack within %0d cfg_clk cycles of cfg_req (access to 0x%04h)", ACK_EDGES_MAX,
+                      ack_window_addr));
+    end
+  end
+
+  always @(posedge cfg_ack) begin
+    if (ack_window) begin
+      ack_window = 1'b0;
+      if (ack_window_reset || reset_active()) begin
+        ack_reset_between++;
+      end else begin
+        ack_checked++;
+        if (cfg_edges - ack_window_start > ack_edges_max)
+          ack_edges_max = cfg_edges - ack_window_start;
+      end
+    end
+  end
+
+  always @(negedge cfg_req) begin
+    if (ack_window) begin
+      ack_window = 1'b0;
+      if (ack_window_reset || reset_active())
+        ack_reset_between++;
+      else
+        ack_dropped++;
+    end
+  end
+
+  function automatic void show_ack_bound();
+    $display("cfg_ack bound: %0d accesses timed against %0d cfg_clk cycles, the slowest %0d; %0d with a reset between, not timed; %0d dropped before cfg_ack",
+             ack_checked, ACK_EDGES_MAX, ack_edges_max, ack_reset_between, ack_dropped);
+    if (ack_checked == 0)
+      flag_error("no register access was timed against the cfg_ack bound");
+  endfunction
+
   // PILOT DRIVER
   // Inputs change DRIVE_NS after a core_clk edge, never at one, so that both simulators see
   // the same values at the edge.
@@ -364,6 +516,7 @@ module chest_tb;
     pilot_data = data[32*CHAINS-1:0];
     pilot_symbol = symbol;
     pilot_subcarrier = subcarrier;
+    pilot_last = last;
     pilot_valid = 1'b1;
     waited = 0;
     do begin
@@ -380,6 +533,7 @@ module chest_tb;
     end
     #(DRIVE_NS);
     pilot_valid = 1'b0;
+    pilot_last = 1'b0;
   endtask
 
   task automatic send_pilot(input logic [127:0] word);

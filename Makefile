@@ -441,9 +441,10 @@ $(ONE_DESIGN): $(ONE_BUILD)/stamps/src
 # Landing: the derivative's layout with its gates, the early sign-off, the floorplan and chain-order checks on its
 # chain report, the routed netlist's proof, and its hand-off views against the layout, the pin order and the
 # committed copies.
-ci-1ch: 1ch-check-flow 1ch-check-floorplan 1ch-check-scan-order 1ch-early 1ch-equiv 1ch-handoff-check-views 1ch-rebuilt
+ci-1ch: 1ch-check-flow 1ch-check-floorplan 1ch-check-scan-order 1ch-early 1ch-equiv 1ch-rebuilt 1ch-handoff-check-views
 
-# The committed views against the ones just built, without the rest of the sign-off.
+# The committed views against the ones just built, without the rest of the sign-off. It builds the GDS and the
+# views, which the views check then reads.
 .PHONY: 1ch-rebuilt
 1ch-rebuilt: 1ch-views
 	signoff run $(ONE_SIGNOFF_CONFIG) --only rebuilt --out $(ONE_SIGNOFF)_rebuilt

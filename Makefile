@@ -524,7 +524,7 @@ unit-checks-all: $(ONE_DESIGN)
 	$(MAKE) --no-print-directory unit-checks UNIT_CHECK_DIR=$(UNIT_CHECKS)/release_1_0
 	$(MAKE) --no-print-directory unit-checks UNIT_CHECK_DIR=$(UNIT_CHECKS)/release_1_1 RTL_FILES="$(ECO_RTL)" \
 	    BENCH_FILES=$(ECO_SRC)/tb/chest_tb.sv SIM_CASES=$(ECO_SRC)/tests/cases SIM_RUNS="$(ECO_SIM_RUNS)" \
-	    UNIT_CHECK_DEFINES="CHEST_UNIT_CHECKS CHEST_KEEP_ALL"
+	    UNIT_CHECK_DEFINES="CHEST_UNIT_CHECKS CHEST_KEEP_ALL" UNIT_CHECK_FORBID="not compiled"
 	$(MAKE) --no-print-directory unit-checks UNIT_CHECK_DIR=$(UNIT_CHECKS)/derivative RTL_FILES="$(ONE_RTL)" \
 	    BENCH_FILES=$(ONE_SRC)/tb/chest_tb.sv SIM_CASES=$(ONE_SRC)/tests/cases SIM_RUNS="$(ECO_SIM_RUNS)" \
-	    UNIT_CHECK_DEFINES="CHEST_UNIT_CHECKS CHEST_KEEP_ALL CHEST_CHAINS=$(ONE_CHAINS)"
+	    UNIT_CHECK_DEFINES="CHEST_UNIT_CHECKS CHEST_KEEP_ALL CHEST_CHAINS=$(ONE_CHAINS)" UNIT_CHECK_FORBID="not compiled"

@@ -396,7 +396,8 @@ The plan of the one-chain derivative (release 1.1's function at
 ``CHAINS`` = 1, in an outline and pins of its own at 0.709 ns) was read
 the same way before it was built, and gave cases D1 to D3. Each fix is in
 the plan that was then built. The statuses come from the derivative's first
-full pass (run record 030) and the rebuild of the releases (same record).
+full pass and the rebuild of the releases (run record 030), and from the
+release run of release 1.4 (run record 034).
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +421,8 @@ full pass (run record 030) and the rebuild of the releases (same record).
        an x range and do not fit the core height with their halos.
      - floorplan check, column test (seen failing on the Wiener table
        moved under the profile memory)
-     - passes on the placed and the routed first layout
+     - passes on the placed and the routed layout, first pass and release
+       1.4
    * - D2
      - Release 1.0's rule, which the floorplan check tested, allows the
        ``est_`` pins anywhere on the lower half of the east edge. The
@@ -434,8 +436,8 @@ full pass (run record 030) and the rebuild of the releases (same record).
        tests every pin against its edge's range.
      - floorplan check, pin ranges (seen failing on a short east range),
        estimate output timing at SS in the sign-off
-     - passes: pins in range; output setup at SS +109.7 ps in the first
-       full pass
+     - passes: pins in range; output setup at SS +109.7 ps; the built
+       abstract matches the interface document pin by pin (run record 032)
    * - D3
      - The rebuild comparison, which shows that the derivative leaves the
        releases as they are, named release 1.2. This tree's grade flow
@@ -447,6 +449,6 @@ full pass (run record 030) and the rebuild of the releases (same record).
        each against its released layout, and release 1.2 from its commit
        (c5124e6).
      - rebuild of the four releases (run record 030)
-     - passes: releases 1.0, 1.1 and 1.3 from a clean clone of commit
-       9b236d7 and release 1.2 from a clean clone of c5124e6, every stage
-       DEF equal byte for byte
+     - passes: releases 1.0, 1.1 and 1.3 from clean clones of commits
+       9b236d7 and 7ba09ad, and release 1.2 from clean clones of c5124e6,
+       every stage DEF equal byte for byte

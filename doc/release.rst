@@ -2,6 +2,91 @@
 Muskoka-CHEST releases
 ======================
 
+Release 1.4
+===========
+
+Release 1.4 is the one-chain derivative ``chest_1ch``, for modems that carry one estimator per
+receive antenna, four instances for four antennas. It is release 1.1's function with
+``CHAINS`` = 1 (specification, section "One-chain derivative (release 1.4)"): one chain's
+pilots in and estimates out on 32-bit ``pilot_data`` and ``est_data``, the same registers,
+link protocols, cycle budget and constraints, eight SRAMs instead of 14, and an outline, pins,
+pin order and abstract of its own. The ID register reads 0x4348_0001. Releases 1.0 to 1.3 are
+unchanged and stay as they are.
+
+What an integrator needs to know, with the figures in the integration notes, section "Release
+1.4: four instances of the one-chain derivative":
+
+- The die is 194.40 x 129.60 um (25,194.2 um2, the locked goal is 25,195 um2), with pilots
+  centred on the west edge, estimates low on the east edge and clocks, resets, register port
+  and scan on the south edge (interface document, section "Pin order of the one-chain
+  derivative"). The cell is still named ``chest``.
+- Profile power and the Doppler sums are one antenna's, so PROF_DATA is about half the
+  two-chain figure and the thresholds' statistics rest on half the terms. The thresholds keep
+  their meaning as ratios.
+- ``core_clk`` insertion is 218.2 to 252.2 ps at SS, 32 ps earlier than the two-chain block's
+  latest sink, with 34.0 ps of skew; the figures are the same in both modes.
+- Power for the top level's budget is 38.6 mW per instance with the SRAMs counted once by the
+  specification's figures (154.4 mW for four); the sign-off's 70.0 mW counts them twice. The
+  block's own IR drop is 8.64 of the 18.9 mV per rail, so the top may take 10.26 mV.
+- 16 scan chains of 627 and 626 flops per instance, chain 0 inverting, chain 15 from
+  ``cfg_clk`` to ``core_clk`` through a lockup latch; test patterns are the derivative's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.4
+   * - abstract LEF and pin order
+     - ``views/release_1_4/chest.lef``, checked pin by pin against the interface document
+   * - Liberty, SS, TT and FF
+     - ``views/release_1_4/chest_*.lib``, one corner a session, on sign-off's parasitics
+   * - constraints, per mode and corner
+     - ``views/release_1_4/chest_MODE_CORNER.sdc``, within 0.04 ps of the sign-off's port
+       slacks
+   * - scan chains (test hand-off)
+     - ``views/release_1_4/chest_scan_chains.txt``, traced on the final layout
+   * - GDS, netlist, SPEF
+     - ``build/chest_1ch/handoff/`` after ``make 1ch-views``; the SPEF comes from sign-off's
+       extractor and rules
+
+Figures and known limits
+------------------------
+
+The derivative's whole sign-off gave setup +18.8 ps at SS (``pilot_symbol[3]`` to the Gold
+generator), hold +11.8 ps at FF, estimate outputs +109.7 ps, IR drop 1.23% and 70.0 mW at TT
+(estimates, as the SRAM views are typical only), 41,422 cells synthesized and 47,893 placed
+(2,089 hold buffers), 66.1% utilization routed and 1.1% SLVT. The recursion has +57.2 ps at SS
+with OCV and 11.6 ps of skew over its 153 registers. Standard-cell leakage is 65.6 uW at TT and
+611.6 uW at SS. The bench runs every test at one chain against the model, with 12,358 cycles
+from last pilot to last estimate against 17,000 (run records 027 to 034).
+
+Known limits, beyond those of release 1.1:
+
+- The power grid keeps release 1.0's pitches, derived for the outline from the power density;
+  IR drop and power are estimates.
+- Mutants without a test or a decided whole-design proof, listed in the README with the
+  attempts made (run records 028 and 033).
+- The views were not read into a top level with four instances, and flat timing across such a
+  top was not run.
+
+Rebuilding release 1.4
+----------------------
+
+Release 1.4 is commit 13b43f7; its layout equals that of commit 41f91cf byte for byte. From a
+clean checkout of it, with the tools of ``tools/README.rst`` installed and the machine's
+``signoff`` command on the path:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/chest_1ch.toml --release --out build/signoff/release_1_4
+
+``make signoff`` builds and signs off releases 1.0, 1.1 and 1.3 as before, then makes the
+derivative's copy of the sources in ``build/chest_1ch/src``, lays it out through the recovery
+stage, builds its views, runs its whole sign-off, the own checks, the leakage report and
+``make 1ch-handoff``, and ends with the unit checks of every bench run. The derivative alone is
+``make signoff-1ch``.
+
 Release 1.3
 ===========
 

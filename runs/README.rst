@@ -340,3 +340,23 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      -
      - 7,931
      - One-chain derivative: hand-off views
+   * - 033
+     - 559f237 to e23bd12
+     - bench: cfg_ack bound, pilot_ready checks, second-draw survivors, unit proofs under stated assumptions
+     -
+     -
+     -
+     -
+     -
+     -
+     - Bench weaknesses: register-port bound, second-draw survivors and unit proofs
+   * - 034
+     - 7ba09ad (clean clone), 13b43f7
+     - release 1.4: make signoff on all four configurations, unit checks, release run of the derivative
+     - +18.8
+     - 0
+     - +11.8
+     - 1
+     - 0
+     - 7,931
+     - Release 1.4: the one-chain derivative from a clean checkout

@@ -1447,7 +1447,9 @@ as release 1.0's (section Clock tree), with its limits for both clocks
 over all sinks, the eight SRAM clock pins included, and with every tree
 pin's slew at most 60 ps. Port inputs keep a hold allowance of 8 ps in the
 flow's repair and every other endpoint 2.5 ps, as in release 1.3.
-Insertion, skew and the hold buffers are set by the first full pass.
+The first full pass gave an insertion of 252.2 ps and a skew of 34.0 ps at
+SS over all sinks, the same in both modes, with 2,089 hold buffers (run
+records 030 and 031).
 
 Scan
 ----

@@ -113,8 +113,9 @@ The first CI of commit 7ba09ad (``.ci/run`` in a clean clone with an empty HOME,
 14 beside this run) failed after 1,382 s: the derivative's views check ran before the step that
 builds the final GDS, and make had no rule for it. The rebuilt check, which builds the GDS and
 the views, now runs first (commit a5dbb4f), and the same clone then passed (1,373 s, with its
-layouts already built). A CI of commit 13b43f7 from an empty build folder ran beside the
-release run; the README gives its outcome.
+layouts already built). A CI of commit 13b43f7 in a clean clone with an empty HOME and an
+empty build folder passed in 1,877 s (31 minutes); its first 12 minutes ran on cores 8 to 14
+beside the release run, the rest on all 15 cores.
 
 What was not run
 ----------------

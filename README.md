@@ -288,5 +288,7 @@ sign-off, floorplan and chain-order checks and equivalence proofs, and for the d
 hand-off views with the views check and the rebuilt check. On commit 1329edf, before the
 derivative's views joined it, it passed in a clean clone with an empty HOME in 22 minutes. On
 commit 7ba09ad it failed in the derivative's views check, which ran before the GDS was built;
-after the fix (a5dbb4f) the same clone passed in 23 minutes with its layouts already built
-(run record 034). Both runs shared the machine with the release run.
+after the fix (a5dbb4f) the same clone passed in 23 minutes with its layouts already built.
+On commit 13b43f7 it passed in a clean clone with an empty HOME and an empty build folder in
+1,877 s (31 minutes), of which the first 12 minutes shared the machine with the release run
+(run record 034).

@@ -54,7 +54,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # RESETS
 # Both resets assert asynchronously and are released by two-flop synchronizers. The bound keeps an assertion
-# quick at the asynchronous clears, the core-up flag and the ready and valid output gates.
+# quick at the synchronizers' asynchronous clears, which is all it reaches here. What a clear drives is not timed
+# from the port: the core-up flag enters the register bridge at cfg_clk registers.
 set_max_delay 709 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 # The reset ports are asynchronous, so they have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

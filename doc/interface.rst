@@ -301,10 +301,10 @@ access:
    previous access's done level has fallen. ``cfg_req`` is sampled only by
    a ``cfg_clk`` register, so a glitch between edges cannot start an
    access.
-3. One cycle later a ``cfg_clk`` register raises the request level, which
-   reaches the core through a two-flop synchronizer. The captured address
-   and data have settled by then (specification, section Clock
-   crossings).
+3. One cycle later, with the core out of reset, a ``cfg_clk`` register
+   raises the request level, which reaches the core through a two-flop
+   synchronizer. The captured address and data have settled by then
+   (specification, section Clock crossings).
 4. The core performs the access, waiting for a free memory cycle if it
    needs ``prof_ram`` or ``wien_ram``, holds the read data and raises a
    done level, which returns through a two-flop synchronizer.
@@ -574,16 +574,16 @@ flight.
   cycle in which no symbol lies between its first pilot and the end of its
   Doppler pass (or its abandonment), which is the cycle of the COMMIT
   write itself when no symbol is in that window.
-- A first pilot taken in the cycle in which the copy would take place
-  opens the window, so the copy waits and that symbol uses the old set.
+- A first pilot taken at the edge at which the copy takes place opens the
+  window after the copy, so that symbol uses the new set.
 - The copy takes the staged values of the cycle in which it takes place,
   so a staged write made after a COMMIT but before its copy goes with the
   copy. Several COMMIT writes before one copy act once.
 - The window closes at the end of the symbol's Doppler pass, before the
   next symbol's first pilot can be taken, so a pending copy waits for at
   most one symbol.
-- GAP_LIMIT is compared at a first pilot with the active value of that
-  cycle.
+- GAP_LIMIT is compared at a first pilot with the value of the set that
+  the symbol uses.
 
 Pilots of the next RS symbol
 ----------------------------
@@ -648,7 +648,10 @@ Core reset alone:
   the reset, and a write stands after the reset. A repeated access acts on
   the reset state (a repeated WIEN_HI write, for example, stores at
   address 0 with a zero low half). ``cfg_ack`` does not rise while
-  ``core_rst_n`` is low.
+  ``core_rst_n`` is low. If the reset comes just before the edge that
+  would have raised ``cfg_ack``, ``cfg_rdata`` may take that access's read
+  data from before the reset at that edge, and the data taken after the
+  reset replace them when ``cfg_ack`` rises.
 - An access whose ``cfg_ack`` rose before the reset asserted was performed
   once and is not repeated. The reset then clears the registers as any
   reset does, and ``cfg_ack`` and ``cfg_rdata`` keep their values until
@@ -656,8 +659,8 @@ Core reset alone:
 - Which of the two applies is set by the ``cfg_clk`` edge at which
   ``cfg_ack`` rises. An assertion inside that edge's setup window can take
   either path, but only one of them.
-- A request raised during the core reset is captured and launched, and is
-  performed once the core is up.
+- A request raised during the core reset is captured, launched once the
+  core is up, and performed once.
 
 Configuration reset alone:
 

@@ -522,10 +522,14 @@ Every symbol carries its own context, made of the active settings at its
 first pilot, its depth and its class. The settings that span several
 registers take effect only through COMMIT, and the copy waits while a
 symbol is between its first pilot and the end of its Doppler pass, so a
-symbol never sees half of an update. At most one symbol is inside that
-window at a time, because the next first pilot needs ``pilot_ready``,
-which rises only at the previous symbol's last sweep. The output pass uses
-only the depth and class, which the sequencer holds for the symbol.
+symbol never sees half of an update. The ingress seeds its scrambling and
+the gap check is made at the edge that takes the first pilot, one edge
+before the sequencer takes the rest of the context. Both take the values
+that stand after that edge, so a symbol whose first pilot meets the copy
+takes the new set whole. At most one symbol is inside that window at a
+time, because the next first pilot needs ``pilot_ready``, which rises only
+at the previous symbol's last sweep. The output pass uses only the depth
+and class, which the sequencer holds for the symbol.
 
 
 Resets
@@ -553,22 +557,29 @@ A core reset alone does the following:
 
 The register bridge keeps a core-up flag in two ``cfg_clk`` flops, cleared
 asynchronously by ``core_rst_n`` and released two ``cfg_clk`` edges after
-it. If the bridge finds the flag low at an edge while an access is out, it
-drops the request level, waits until the flag is high and it has seen the
-done level low, and then launches the same access again. The core performs
-it after its reset, and ``cfg_ack`` rises only on the done of that access.
-The request level falls at the edge that raises ``cfg_ack``, so a core
-reset after that edge finds no request and an acknowledged access is not
-repeated.
+it. Its fall is asynchronous to ``cfg_clk``, so the flag enters the
+bridge at two registers only. A copy of it drives the launch, retry and
+drop decisions, and the acknowledge register alone decides, at the edge
+that would raise ``cfg_ack``, whether the ack rises. Every other register
+follows these two, so no decision at an edge is split. The bridge raises
+the request level only while the copy is high. If it finds the copy low at
+an edge while an access is out or about to go out, it holds the request
+level low, waits until the copy is high and it has seen the done level
+low, and then launches the same access. If the flag is already low at the
+edge that would raise ``cfg_ack``, the ack stays low and the access is
+launched in the same way. The core performs it after its reset, and
+``cfg_ack`` rises only on the done of that access. The request level
+falls at the edge that raises ``cfg_ack``, so a core reset after that edge
+finds no request and an acknowledged access is not repeated.
 
 In function mode the flag is high from the second ``cfg_clk`` edge after
-``core_rst_n`` rises. For an access held across the reset, the bridge
-leaves its wait at the third edge and raises the request level at the
-fourth, and ``cfg_ack`` rises no earlier than the seventh, since the done
-level takes two edges through its synchronizer and the ack one more. In
-``scan_mode`` the flag bypasses its flops, as the reset synchronizers do,
-and follows ``core_rst_n``, so each of these steps comes exactly two edges
-sooner.
+``core_rst_n`` rises and its copy from the third. For an access held
+across the reset, or raised during it, the bridge leaves its wait at the
+fourth edge and raises the request level at the fifth, and ``cfg_ack``
+rises no earlier than the eighth, since the done level takes two edges
+through its synchronizer and the ack one more. In ``scan_mode`` the flag
+bypasses its flops, as the reset synchronizers do, and follows
+``core_rst_n``, so each of these steps comes exactly two edges sooner.
 
 A configuration reset alone clears ``cfg_ack`` at once, with the
 configuration-side state and the request level that goes to the core. The
@@ -584,14 +595,18 @@ Each reset must be held for at least 40 ns, four ``cfg_clk`` cycles.
 
 - Core reset. The core must not leave reset while the request level of an
   interrupted access is still high, or it would perform that access once
-  more before the bridge launches it again. The bridge sees the core-up
-  flag low at the first ``cfg_clk`` edge after the assertion, or at the
-  second if the assertion falls inside the first edge's setup window, and
-  drops the request level there. The core's synchronizer sees the drop
-  after a further 0.709 ns of path and two ``core_clk`` edges, so the
-  request is gone about 23 ns after the assertion. The core's own reset
-  synchronizer adds two ``core_clk`` edges after the release, so a reset
-  of 40 ns leaves about 18 ns to spare. The done level falls within two
+  more before the bridge launches it again. The copy of the core-up flag
+  goes low at the first ``cfg_clk`` edge after the assertion, or at the
+  second if the assertion falls inside the first edge's setup window. The
+  bridge holds the request level low from the next edge, which is at most
+  20 ns and a setup time after the assertion. A request level raised
+  while the copy was still high falls there too. The core's synchronizer
+  sees the drop after a further 0.709 ns of path and two ``core_clk``
+  edges, so the request is gone about 23 ns after the assertion. The
+  core's own reset synchronizer adds two ``core_clk`` edges after the
+  release, so a reset of 40 ns leaves about 18 ns to spare. A request
+  launched after the reset waits for the copy, which rises only after the
+  core has left its reset. The done level falls within two
   ``core_clk`` edges of the assertion and stays low until the relaunched
   access completes, so the bridge, which relaunches only after it has seen
   done low, cannot take a stale done. In the core, 40 ns is
@@ -681,10 +696,12 @@ Clock crossings
      - 5 ns
      - loaded no later than the edge that raises done, and captured at
        least one ``cfg_clk`` period after done reaches the synchronizer
-   * - reset ports to their asynchronous clears and output gates
+   * - reset ports to the reset synchronizers' asynchronous clears
      - 0.709 ns
-     - bounds how fast an assertion takes hold, since the release
-       is synchronized
+     - bounds how fast an assertion takes hold, since the release is
+       synchronized. In function mode the bound reaches only the clears.
+       The core-up flag that one of them clears enters the bridge at two
+       ``cfg_clk`` registers
 
 The mode ``shift`` runs both clocks at 10 ns from the tester, holds
 ``scan_mode`` and ``scan_en`` high by case analysis, and gives the scan

@@ -89,7 +89,8 @@ The ports are listed in the order of ``module chest``. ``CHAINS`` is 1 or
      - in
      - 1
      -
-     - register port clock, 10 ns
+     - register port clock, 10 ns. ``cfg_clk`` may stop while no access is
+       in progress, and the core and both links run on.
    * - ``cfg_rst_n``
      - in
      - 1
@@ -252,12 +253,15 @@ allowed anywhere.
 - It then stays high until a symbol's 600th pilot is taken, and is low
   from the next cycle.
 - It rises again when that symbol's last output sweep starts, at the
-  latest in the cycle in which that sweep first offers an estimate.
+  latest in the cycle in which that sweep first offers an estimate, and no
+  earlier than the cycle in which eight estimates of the sweep before it
+  remain to be taken.
 - Abandoning a symbol for a tag error does not lower it, with one
   exception. When the pilot taken at the edge right after a symbol's first
-  pilot abandons that symbol, ``pilot_ready`` is low for one cycle, the
-  second after that pilot is taken, and high again in the next. The source
-  sees one cycle of backpressure, and no pilot is lost.
+  pilot abandons that symbol without starting one, ``pilot_ready`` is low
+  for one cycle, the second after that pilot is taken, and high again in
+  the next, unless the pilot taken at the next edge starts a symbol. The
+  source sees one cycle of backpressure, and no pilot is lost.
 
 
 Estimate link
@@ -313,14 +317,15 @@ access:
    level to the core falls.
 6. The requester takes ``cfg_rdata`` (for a read) and drops ``cfg_req``.
 7. At the first edge at which the block samples ``cfg_req`` low,
-   ``cfg_ack`` falls. ``cfg_rdata`` keeps its value until the next read
-   is acknowledged.
+   ``cfg_ack`` falls. ``cfg_rdata`` keeps its value until the next access
+   is acknowledged, apart from a core reset during that access (section
+   Resets against transfers).
 8. The requester waits for ``cfg_ack`` low before it raises ``cfg_req``
    again.
 
 When no reset intervenes, ``cfg_ack`` rises at most ten ``cfg_clk``
 cycles after the requester raises ``cfg_req`` with ``cfg_ack`` low, back
-to back accesses included. After a write, ``cfg_rdata`` has no meaning. A
+to back accesses included. A write's acknowledge sets ``cfg_rdata`` to 0. A
 requester that drops ``cfg_req`` before ``cfg_ack`` breaks the protocol.
 The access that was captured is still performed, and ``cfg_ack`` then
 rises for one cycle.
@@ -462,7 +467,10 @@ Field notes:
 - STATE.depth is the depth of the latest symbol whose first pilot was
   taken. symbols_done counts RS symbols whose last estimate has been
   taken, modulo 2^16. A read of STATUS or STATE returns all fields as they
-  stood in one ``core_clk`` cycle.
+  stood in one ``core_clk`` cycle. That cycle lies between the read's
+  ``cfg_req`` rising and its ``cfg_ack`` rising, and each field shows a
+  pilot or estimate taken at the ports within 24 ``core_clk`` cycles of
+  it.
 - AREA_ID seeds the scrambling and takes part in the restart check.
 - DENOISE.ALPHA is the averaging shift (0 to 7), XSHIFT the profile shift
   (0 to 15) and THRESH the noise-floor factor T in Q4.4 (48 is 3.0).
@@ -576,12 +584,15 @@ flight.
   write itself when no symbol is in that window.
 - A first pilot taken at the edge at which the copy takes place opens the
   window after the copy, so that symbol uses the new set.
+- After an abandonment, a symbol whose first pilot is taken at the first
+  edge after the abandoning pilot uses the old set, and a later one uses
+  the new set.
 - The copy takes the staged values of the cycle in which it takes place,
   so a staged write made after a COMMIT but before its copy goes with the
   copy. Several COMMIT writes before one copy act once.
 - The window closes at the end of the symbol's Doppler pass, before the
   next symbol's first pilot can be taken, so a pending copy waits for at
-  most one symbol.
+  most one symbol that is not abandoned.
 - GAP_LIMIT is compared at a first pilot with the value of the set that
   the symbol uses.
 
@@ -664,9 +675,10 @@ Core reset alone:
 
 Configuration reset alone:
 
-- ``cfg_ack`` falls as the reset asserts, or does not rise, and
-  ``cfg_rdata`` is cleared. The request level to the core falls at once,
-  so the core takes no new access during the reset.
+- ``cfg_ack`` falls as the reset asserts, or does not rise. At the first
+  ``cfg_clk`` edge of the reset ``cfg_rdata`` is cleared and the request
+  level to the core falls, and the core may still take an access launched
+  before that edge.
 - An access that the core had already taken is performed once. An access
   that it had not taken is not performed. The requester cannot tell which.
 - ``cfg_req`` is ignored during the reset. A ``cfg_req`` that is high after

@@ -581,12 +581,12 @@ through its synchronizer and the ack one more. In ``scan_mode`` the flag
 bypasses its flops, as the reset synchronizers do, and follows
 ``core_rst_n``, so each of these steps comes exactly two edges sooner.
 
-A configuration reset alone clears ``cfg_ack`` at once, with the
-configuration-side state and the request level that goes to the core. The
-core domain runs on. An access that the core has already taken is
-performed once, and the configuration side waits for the done level to
-fall before it takes the next access. The interface document gives the
-outcome of each reset against each transfer.
+A configuration reset alone clears ``cfg_ack`` at once, and the
+configuration-side state, ``cfg_rdata`` and the request level to the core
+at its first ``cfg_clk`` edge. The core domain runs on. An access that the
+core has already taken is performed once, and the configuration side waits
+for the done level to fall before it takes the next access. The interface
+document gives the outcome of each reset against each transfer.
 
 Minimum length
 --------------
@@ -614,15 +614,16 @@ Each reset must be held for at least 40 ns, four ``cfg_clk`` cycles.
   may meet the reset inside the setup window, and a gated register needs
   one more edge for its gate to open, so all core registers are cleared
   from the third edge on, long before the end.
-- Configuration reset. The request level is cleared asynchronously at the
-  assertion. The core sees it low within three ``core_clk`` cycles (2.1 ns)
-  and finishes an access that it has taken within a further ten or so
-  (with the wait for a free memory cycle), so done falls within about
-  10 ns. The reset's four periods and the two edges of its own release
-  leave done low for at least three ``cfg_clk`` edges before the
-  configuration side runs again, so its done synchronizer holds the true
-  level. The configuration-side registers also get at least three edges
-  inside the reset, enough from any start state.
+- Configuration reset. The request level is cleared at the first
+  ``cfg_clk`` edge of the reset, about 10 ns after the assertion at most.
+  The core sees it low within three ``core_clk`` cycles (2.1 ns) and
+  finishes an access that it has taken within a further ten or so (with the
+  wait for a free memory cycle), so done falls within about 20 ns. The
+  reset's four periods and the two edges of its own release still leave
+  done low for at least three ``cfg_clk`` edges before the configuration
+  side runs again, so its done synchronizer holds the true level. The
+  configuration-side registers also get at least three edges inside the
+  reset, enough from any start state.
 
 Both resets together need no more, since each clears its own domain and
 the longer of the two derivations above holds for both.

@@ -20,7 +20,12 @@
  
    // STATE
    logic [127:0] events [0:EVENTS_MAX-1];
-@@ -327,8 +333,12 @@
+@@ -323,12 +329,16 @@
+ 
+       // A new estimate is on the port when none was held from the previous edge.
+       if (est_valid === 1'b1 && !hold_valid && core_rst_n === 1'b1 && core_rst_sampled === 1'b1 &&
+-          opens_last_sweep(expect_index) && pilot_ready !== 1'b1)
++          !capture_on && opens_last_sweep(expect_index) && pilot_ready !== 1'b1)
          flag_error($sformatf("pilot_ready is %b as the last sweep of symbol %02h offers its first estimate (entry %0d)",
                          pilot_ready, expected[expect_index][106:99], expect_index));
  
@@ -46,7 +51,7 @@
      if (edges[1] != edges[0] - 2)
        flag_error($sformatf("cfg_ack %0d cfg_clk edges after a core reset in scan mode, expected %0d", edges[1], edges[0] - 2));
      $display("reset_xfer: cfg_ack %0d cfg_clk edges after a core reset, %0d in scan mode", edges[0], edges[1]);
-@@ -1341,6 +1351,426 @@
+@@ -1341,6 +1351,430 @@
      end
    endtask
  
@@ -459,6 +464,10 @@
 +        flag_error($sformatf("commit_edge: after an abandonment the first pilot at a + %0d took the new set, the one at a + %0d the old",
 +                        later - 1, later));
 +    end
++    // The last trial's later sweeps are cut before estimates are checked against the case files again.
++    @(posedge cfg_clk);
++    #(1.0);
++    reset_now(1'b1, 1'b1, 100.0);
 +    capture_on = 1'b0;
 +
 +    line = "";
@@ -473,39 +482,15 @@
    // MAIN
    initial begin : main
      int late;
-@@ -1372,13 +1802,20 @@
-       finish_run(1'b0);
-     end
- 
--    load_files();
-+    if (!(test_name inside {"reset_launch", "commit_edge"}))
-+      load_files();
-     watchdog_limit = 4 * WAIT_LIMIT;
-     if (test_name == "reset_min") begin
-       reset_min_part();
-     end else begin
-       reset_now(1'b1, 1'b1, 100.0);
--      if (test_name == "reset_xfer") begin
-+      if (test_name == "reset_launch") begin
-+        reset_launch_part();
-+        finish_run(1'b1);
-+      end else if (test_name == "commit_edge") begin
-+        commit_edge_part();
-+        finish_run(1'b1);
-+      end else if (test_name == "reset_xfer") begin
+@@ -1381,6 +1815,11 @@
+       if (test_name == "reset_xfer") begin
          reset_xfer_part();
          core_up_part();
++        watchdog_limit = core_cycle + 4 * WAIT_LIMIT;
++        reset_launch_part();
++      end else if (test_name == "keep_taps") begin
++        commit_edge_part();
++        watchdog_limit = core_cycle + 4 * WAIT_LIMIT;
        end else if (test_name == "cfg_reset") begin
---- a/design.json
-+++ b/design.json
-@@ -50,7 +50,9 @@
-       "+test=cfg_reset",
-       "+test=reset_min",
-       "+test=reset_xfer",
--      "+test=keep_taps"
-+      "+test=keep_taps",
-+      "+test=reset_launch",
-+      "+test=commit_edge"
-     ]
-   },
-   "spec": "doc/spec.rst",
+         cfg_reset_part();
+       end else if (test_name == "regs") begin

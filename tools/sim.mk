@@ -78,3 +78,33 @@ sim-4state: $(SIM_POPPY_DIR)/files.f
 		$(call sim_plusargs,reset_min) > $(SIM_POPPY_DIR)/reset_min_random.log 2>&1; rc=$$?; \
 		$(call sim_verdict,$(SIM_POPPY_DIR)/reset_min_random.log,reset_min_random,$(SIM_POPPY_DIR)/results.txt)
 	@$(call sim_summary,$(SIM_POPPY_DIR)/results.txt)
+
+# REGISTER BRIDGE WITH A SPLIT SAMPLE
+# The bridge alone, with the fall of the core-up flag taken differently by its registers at one edge. It runs on a
+# mended bridge only (BRIDGE_RTL): release 1.0's bridge fails it by design.
+BRIDGE_RTL ?= $(ECO_SRC)/rtl
+BRIDGE_DIR ?= build/bridge
+BRIDGE_SOURCES = tb/models/AO22x1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v $(BRIDGE_RTL)/chest_sync.sv \
+	$(BRIDGE_RTL)/chest_reset_sync.sv $(BRIDGE_RTL)/chest_cfg_bridge.sv tb/chest_bridge_tb.sv
+BRIDGE_BIN = $(BRIDGE_DIR)/obj/Vchest_bridge_tb
+
+$(BRIDGE_BIN): $(BRIDGE_SOURCES)
+	@mkdir -p $(BRIDGE_DIR)
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal --top-module chest_bridge_tb \
+		-Mdir $(BRIDGE_DIR)/obj $(BRIDGE_SOURCES) > $(BRIDGE_DIR)/build.log 2>&1 || (tail -n 40 $(BRIDGE_DIR)/build.log; false)
+
+.PHONY: bridge-test bridge-test-4state
+bridge-test: $(BRIDGE_BIN)
+	@rm -f $(BRIDGE_DIR)/results.txt
+	@$(BRIDGE_BIN) > $(BRIDGE_DIR)/split.log 2>&1; rc=$$?; \
+		$(call sim_verdict,$(BRIDGE_DIR)/split.log,bridge_split,$(BRIDGE_DIR)/results.txt)
+	@$(call sim_summary,$(BRIDGE_DIR)/results.txt)
+
+bridge-test-4state: $(BRIDGE_SOURCES)
+	@mkdir -p $(BRIDGE_DIR)/poppy
+	@printf '%s\n' $(BRIDGE_SOURCES) > $(BRIDGE_DIR)/poppy/files.f
+	@rm -f $(BRIDGE_DIR)/poppy/results.txt
+	@$(POPPY) sim -f $(BRIDGE_DIR)/poppy/files.f --top chest_bridge_tb --timescale 1ns/1ps --seed $(SIM_POPPY_SEED) \
+		--build-threads $(SIM_THREADS) --cache $(BRIDGE_DIR)/poppy/cache > $(BRIDGE_DIR)/poppy/split.log 2>&1; rc=$$?; \
+		$(call sim_verdict,$(BRIDGE_DIR)/poppy/split.log,bridge_split,$(BRIDGE_DIR)/poppy/results.txt)
+	@$(call sim_summary,$(BRIDGE_DIR)/poppy/results.txt)

@@ -81,7 +81,9 @@ sim-4state: $(SIM_POPPY_DIR)/files.f
 
 # REGISTER BRIDGE WITH A SPLIT SAMPLE
 # The bridge alone, with the fall of the core-up flag taken differently by its registers at one edge. It runs on a
-# mended bridge only (BRIDGE_RTL): release 1.0's bridge fails it by design.
+# mended bridge only (BRIDGE_RTL): release 1.0's bridge fails it by design. Poppy warns on the bench's own writes
+# into the bridge's registers ("second writer"), so its other messages go to a file of their own, and any line
+# there that is not a warning fails the run.
 BRIDGE_RTL ?= $(ECO_SRC)/rtl
 BRIDGE_DIR ?= build/bridge
 BRIDGE_SOURCES = tb/models/AO22x1_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v $(BRIDGE_RTL)/chest_sync.sv \
@@ -105,6 +107,8 @@ bridge-test-4state: $(BRIDGE_SOURCES)
 	@printf '%s\n' $(BRIDGE_SOURCES) > $(BRIDGE_DIR)/poppy/files.f
 	@rm -f $(BRIDGE_DIR)/poppy/results.txt
 	@$(POPPY) sim -f $(BRIDGE_DIR)/poppy/files.f --top chest_bridge_tb --timescale 1ns/1ps --seed $(SIM_POPPY_SEED) \
-		--build-threads $(SIM_THREADS) --cache $(BRIDGE_DIR)/poppy/cache > $(BRIDGE_DIR)/poppy/split.log 2>&1; rc=$$?; \
+		--build-threads $(SIM_THREADS) --cache $(BRIDGE_DIR)/poppy/cache > $(BRIDGE_DIR)/poppy/split.log \
+		2> $(BRIDGE_DIR)/poppy/split.err; rc=$$?; \
+		if grep -v ': warning: ' $(BRIDGE_DIR)/poppy/split.err | grep -q .; then rc=1; fi; \
 		$(call sim_verdict,$(BRIDGE_DIR)/poppy/split.log,bridge_split,$(BRIDGE_DIR)/poppy/results.txt)
 	@$(call sim_summary,$(BRIDGE_DIR)/poppy/results.txt)

@@ -181,12 +181,13 @@ ci-flow: gds check-flow check-floorplan early equiv
 
 # Whole sign-off from the sources: layout to GDS and the views that the sign-off compares with the committed ones,
 # the command, then the project's own checks and the hand-off views with their checks.
-# Release 1.0, then release 1.1 on its final database, then the 1.6 GHz grade, then the one-chain derivative, one
-# sign-off at a time, and last the unit checks of the mutant proofs' environments in every bench run.
+# Release 1.0, then the two-chain block of release 1.5, the 1.6 GHz grade and the one-chain derivative, one sign-off
+# at a time, and last the unit checks of the mutant proofs' environments in every bench run. Release 1.1's ECO on
+# release 1.0's final database is built by make signoff at commit 13b43f7 (release 1.4), not here.
 .PHONY: signoff-release
 signoff:
 	$(MAKE) signoff-release
-	$(MAKE) signoff-eco
+	$(MAKE) signoff-1410
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-1ch
 	$(MAKE) unit-checks-all
@@ -223,6 +224,7 @@ ECO_SIM_RUNS = $(SIM_RUNS) $(ECO_NEW_RUNS)
 eco-test: $(ECO_DESIGN)
 	python3 -m pytest -q $(ECO_SRC)/model
 	$(MAKE) eco-sim
+	$(MAKE) bridge-test
 
 eco-sim: $(ECO_DESIGN)
 	$(MAKE) sim RTL_FILES="$(ECO_RTL)" BENCH_FILES=$(ECO_SRC)/tb/chest_tb.sv SIM_DIR=$(ECO_BUILD)/sim \
@@ -327,7 +329,7 @@ GRADE_CHAIN_REPORT := $(GRADE_BUILD)/reports/$(GRADE_CHAIN_STAGE)/scan_chains.tx
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1600.toml
 GRADE_SIGNOFF := build/signoff/$(DESIGN)_1600
-GRADE_VIEWS_DIR := views/release_1_3
+GRADE_VIEWS_DIR := views/release_1_5/grade
 GRADE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL="$(ECO_RTL)" FLOW_GRADE_SETTINGS=$(GRADE_SETTINGS) \
     FINAL=$(GRADE_FINAL) CHECK_CHAIN_REPORT=$(GRADE_CHAIN_REPORT) \
     SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_CROSSINGS="$(GRADE_CROSSINGS)" \
@@ -384,6 +386,66 @@ doc/$(DESIGN)_1600_layout.png: $(GRADE_BUILD)/$(GRADE_FINAL).def scripts/picture
 	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
 	    openroad -exit -no_splash -no_init -threads 4 -log $(GRADE_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
 	    || { tail -20 $(GRADE_BUILD)/logs/picture.log; exit 1; }
+
+# RELEASE 1.5: THE TWO-CHAIN BLOCK LAID OUT AGAIN
+# Release 1.1's sources with the mend, as make eco-src writes them, laid out again at release 1.0's period in its
+# outline, pins and constraints. Its settings file comes after release 1.0's in every stage and switches on the
+# steps that release 1.3 proved. It replaces the functional ECO of release 1.1, which make signoff and CI no longer
+# run.
+BLOCK_SETTINGS := flow/settings_1410.tcl
+BLOCK_BUILD := build/$(DESIGN)_1410
+BLOCK_FINAL := $(call grade_value,flow_final,$(BLOCK_SETTINGS))
+BLOCK_CHAIN_STAGE := $(if $(filter 1,$(call grade_value,scan_restitch,$(BLOCK_SETTINGS))),4_cts,3_place)
+BLOCK_CHAIN_REPORT := $(BLOCK_BUILD)/reports/$(BLOCK_CHAIN_STAGE)/scan_chains.txt
+BLOCK_SIGNOFF_CONFIG := signoff/$(DESIGN)_1410.toml
+BLOCK_SIGNOFF := build/signoff/$(DESIGN)_1410
+BLOCK_VIEWS_DIR := views/release_1_5/block
+BLOCK_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(BLOCK_BUILD) RTL="$(ECO_RTL)" FLOW_GRADE_SETTINGS=$(BLOCK_SETTINGS) \
+    FINAL=$(BLOCK_FINAL) CHECK_CHAIN_REPORT=$(BLOCK_CHAIN_REPORT) SIGNOFF_CONFIG=$(BLOCK_SIGNOFF_CONFIG) \
+    EARLY_OUT=$(BLOCK_SIGNOFF)_early HANDOFF_SIGNOFF=$(BLOCK_SIGNOFF) CHECK_SIGNOFF=$(BLOCK_SIGNOFF) \
+    PATHS_SIGNOFF=$(BLOCK_SIGNOFF) HANDOFF_EXTRACTOR=openroad
+
+.PHONY: 1410-check-flow 1410-views 1410-views-commit 1410-function ci-1410 signoff-1410 1410-picture
+
+# Any target of the flow, checks or views on the block's folder: make 1410-route, 1410-checks, 1410-worst-paths.
+1410-%: $(ECO_DESIGN)
+	@$(BLOCK_SUBMAKE) $*
+
+1410-check-flow: $(ECO_DESIGN)
+	@$(BLOCK_SUBMAKE) $(BLOCK_BUILD)/$(BLOCK_FINAL).odb
+	python3 tools/check_flow.py --build $(BLOCK_BUILD) --stage $(BLOCK_FINAL) --pending signoff/pending
+
+1410-views: $(ECO_DESIGN)
+	@$(BLOCK_SUBMAKE) gds $(addprefix $(BLOCK_BUILD)/handoff/,$(HANDOFF_COMMITTED))
+
+# The block's timing models, as built; its LEF is release 1.0's and stays in views/.
+1410-views-commit: 1410-views
+	@mkdir -p $(BLOCK_VIEWS_DIR)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_BUILD)/handoff/$(DESIGN)_$(corner).lib) $(BLOCK_VIEWS_DIR)/
+	@$(call check_view_stamps,$(BLOCK_VIEWS_DIR)/*.lib)
+
+1410-function: $(ECO_DESIGN)
+	signoff run $(BLOCK_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BLOCK_SIGNOFF)_function
+
+# Landing: the block's layout with its gates, the early sign-off, the floorplan and chain-order checks on its chain
+# report, and the routed netlist's proof.
+ci-1410: 1410-check-flow 1410-check-floorplan 1410-check-scan-order 1410-early 1410-equiv
+
+# The block's sign-off, own checks and hand-off, on its own folder.
+signoff-1410: 1410-views
+	signoff run $(BLOCK_SIGNOFF_CONFIG) --out $(BLOCK_SIGNOFF)
+	@$(BLOCK_SUBMAKE) checks
+	@$(BLOCK_SUBMAKE) handoff
+
+# The block's layout picture, beside the other configurations'.
+1410-picture: doc/$(DESIGN)_1410_layout.png
+
+doc/$(DESIGN)_1410_layout.png: $(BLOCK_BUILD)/$(BLOCK_FINAL).def scripts/picture.tcl
+	@mkdir -p $(BLOCK_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(PLATFORM_DIR) IMAGE_DEF=$(BLOCK_BUILD)/$(BLOCK_FINAL).def \
+	    IMAGE_WIDTH=$(PICTURE_WIDTH) IMAGE_OUT=$@ \
+	    openroad -exit -no_splash -no_init -threads 4 -log $(BLOCK_BUILD)/logs/picture.log scripts/picture.tcl > /dev/null \
+	    || { tail -20 $(BLOCK_BUILD)/logs/picture.log; exit 1; }
 
 # RELEASE 1.4 (IN PROGRESS): THE ONE-CHAIN DERIVATIVE
 # Release 1.1's sources, as make eco-src writes them, with the derivative's own patches in onechain/ (CHAINS = 1 and
@@ -453,7 +515,7 @@ ci-1ch: 1ch-check-flow 1ch-check-floorplan 1ch-check-scan-order 1ch-early 1ch-eq
 # Built from its final database in its own folder. The abstract, the timing models, the constraints by mode and
 # corner and the chain report are committed in the release's folder, and the sign-off compares them with a rebuild.
 # The GDS, the netlist and the SPEF are built beside them and not committed.
-ONE_VIEWS_DIR := views/release_1_4
+ONE_VIEWS_DIR := views/release_1_5/one_chain
 ONE_HANDOFF := $(ONE_BUILD)/handoff
 ONE_COMMITTED := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc)) \

@@ -81,5 +81,5 @@ committed = "views/chest.lef"
 built = "$build/handoff/chest.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/chest_*.lib"
+committed = "views/release_1_5/grade/chest_*.lib"
 built = "$build/handoff/chest_*.lib"

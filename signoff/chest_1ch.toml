@@ -77,17 +77,17 @@ workload = "test=workload,cases=cases"
 # The derivative's abstract, timing models, constraints by mode and corner and chain report are its own, committed
 # in the release's folder by make 1ch-views-commit, and built again by make 1ch-views before this run.
 [[rebuilt]]
-committed = "views/release_1_4/chest.lef"
+committed = "views/release_1_5/one_chain/chest.lef"
 built = "$build/handoff/chest.lef"
 
 [[rebuilt]]
-committed = "views/release_1_4/chest_*.lib"
+committed = "views/release_1_5/one_chain/chest_*.lib"
 built = "$build/handoff/chest_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_4/chest_*.sdc"
+committed = "views/release_1_5/one_chain/chest_*.sdc"
 built = "$build/handoff/chest_*.sdc"
 
 [[rebuilt]]
-committed = "views/release_1_4/chest_scan_chains.txt"
+committed = "views/release_1_5/one_chain/chest_scan_chains.txt"
 built = "$build/handoff/chest_scan_chains.txt"

@@ -185,12 +185,13 @@ ci-flow: gds check-flow check-floorplan early equiv
 # at a time, and last the unit checks of the mutant proofs' environments in every bench run. Release 1.1's ECO on
 # release 1.0's final database is built by make signoff at commit 13b43f7 (release 1.4), not here.
 .PHONY: signoff-release
+# A step that fails does not stop the later ones, and make signoff fails at the end, naming every failed step.
 signoff:
-	$(MAKE) signoff-release
-	$(MAKE) signoff-1410
-	$(MAKE) signoff-grade
-	$(MAKE) signoff-1ch
-	$(MAKE) unit-checks-all
+	@failed=""; \
+	for step in signoff-release signoff-1410 signoff-grade signoff-1ch unit-checks-all; do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 signoff-release: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
@@ -434,8 +435,7 @@ ci-1410: 1410-check-flow 1410-check-floorplan 1410-check-scan-order 1410-early 1
 # The block's sign-off, own checks and hand-off, on its own folder.
 signoff-1410: 1410-views
 	signoff run $(BLOCK_SIGNOFF_CONFIG) --out $(BLOCK_SIGNOFF)
-	@$(BLOCK_SUBMAKE) checks
-	@$(BLOCK_SUBMAKE) handoff
+	@status=0; $(BLOCK_SUBMAKE) checks || status=1; $(BLOCK_SUBMAKE) handoff || status=1; exit $$status
 
 # The block's layout picture, beside the other configurations'.
 1410-picture: doc/$(DESIGN)_1410_layout.png

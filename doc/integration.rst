@@ -7,13 +7,126 @@ instances, one per receive-antenna pair, each built with ``CHAINS`` = 2, placed 
 demodulator (west, pilots in) and the equalizer (east, estimates out). These notes say what the
 top level needs to place, connect, clock, power and time it.
 
-Every figure below, outside the sections "Release 1.1", "Release 1.3: the grade with hold
-buffers and leakage recovered", "Release 1.4: four instances of the one-chain derivative" and
-"Release 1.2: 1.6 GHz grade", is
-release 1.0's, from the final
+Release 1.5 replaces the views of releases 1.1 to 1.4 in all three configurations (section
+"Release 1.5: the mend in all three configurations"). The sections on the earlier releases give
+those releases' layouts, which are built from their commits. Every figure below, outside the
+sections "Release 1.5: the mend in all three configurations", "Release 1.1", "Release 1.3: the
+grade with hold buffers and leakage recovered", "Release 1.4: four instances of the one-chain
+derivative" and "Release 1.2: 1.6 GHz grade", is release 1.0's, from the final
 layout of commit f718ef9 (stage ``7_eco``): its whole sign-off (run record "Whole sign-off of
 the closure"), its own checks (``make checks``), and ``make handoff`` and ``make
 handoff-report`` on it. The views in ``views/`` are those of this layout.
+
+Release 1.5: the mend in all three configurations
+=================================================
+
+Release 1.5 mends three defects of the register bridge and the settings copy that releases
+1.0 to 1.4 carry (release note, section "Release 1.5"), in the two-chain block at 1.41 GHz,
+the 1.6 GHz grade and the one-chain derivative. Each is laid out again. Registers, ports,
+pins, pin order, outlines, constraints and the register map are unchanged. Every figure of
+this section is from the release 1.5 layouts (``build/chest_1410``, ``build/chest_1600`` and
+``build/chest_1ch``, stage ``8_recover``), their whole sign-offs, own checks, leakage reports
+and hand-off (run record 036).
+
+Software and the register port
+------------------------------
+
+- After a core reset, an access held across it or raised during it is acknowledged at the
+  eighth ``cfg_clk`` edge after ``core_rst_n`` rises at the earliest (the sixth in scan
+  mode), one edge later than in release 1.4. A driver that waits for ``cfg_ack`` after a core
+  reset allows for that edge. Without a reset, ``cfg_ack`` still rises within ten cycles.
+- A request raised during a core reset is launched once the core is up and performed once.
+  A WIEN_HI write in that window no longer shifts the Wiener table.
+- A COMMIT whose copy meets a first pilot gives that symbol the whole new set, so an AREA_ID
+  change takes effect with its restart.
+- If a core reset asserts just before the edge that would acknowledge an access,
+  ``cfg_rdata`` may change at that edge without ``cfg_ack``. Read it only with ``cfg_ack``
+  high, as the protocol says.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - abstract and pin order
+     - Liberty, SS, TT and FF
+     - GDS, netlist, SPEF, constraints, chain report
+   * - two-chain block, 1.41 GHz
+     - unchanged: ``views/chest.lef``
+     - ``views/release_1_5/block/chest_*.lib``
+     - ``build/chest_1410/handoff/`` after ``make 1410-handoff``
+   * - grade, 1.6 GHz
+     - unchanged: ``views/chest.lef``
+     - ``views/release_1_5/grade/chest_*.lib``
+     - ``build/chest_1600/handoff/`` after ``make grade-handoff``
+   * - derivative
+     - unchanged: ``views/release_1_5/one_chain/chest.lef``, equal to release 1.4's
+     - ``views/release_1_5/one_chain/chest_*.lib``
+     - ``views/release_1_5/one_chain/`` (constraints, chain report); GDS, netlist and SPEF
+       in ``build/chest_1ch/handoff/``
+
+Every layout is new, so the timing models, clock arrivals and scan chain order change in all
+three, and test patterns must be made again. The two-chain block is no longer release 1.1's
+ECO of release 1.0's layout: a top level built on release 1.1's views takes the block's new
+models and constraints, with the same abstract.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - two-chain block
+     - grade
+     - derivative
+   * - setup slack at SS, sign-off
+     - +20.0 ps
+     - +15.0 ps at 0.625 ns
+     - +21.1 ps
+   * - hold slack at FF, sign-off
+     - +11.4 ps
+     - +11.9 ps
+     - +11.3 ps
+   * - ``core_clk`` insertion / skew, SS
+     - 296.3 / 33.7 ps (earliest sink 262.6 ps)
+     - 332.3 / 33.6 ps (298.7 ps)
+     - 251.4 / 39.8 ps (211.6 ps)
+   * - ``core_clk`` insertion / skew, TT
+     - 219.4 / 28.7 ps
+     - 243.3 / 24.9 ps
+     - 186.3 / 31.4 ps
+   * - ``core_clk`` insertion / skew, FF
+     - 176.3 / 27.3 ps
+     - 193.2 / 21.3 ps
+     - 148.9 / 26.7 ps
+   * - clock slew at every tree pin, SS
+     - 52.2 ps
+     - 47.2 ps
+     - 57.3 ps
+   * - power at TT, sign-off
+     - 122.0 mW
+     - 138.2 mW
+     - 69.8 mW
+   * - IR drop, each rail
+     - 1.19% (8.34 mV)
+     - 1.35% (9.44 mV)
+     - 1.23% (8.63 mV)
+   * - standard-cell leakage, TT / SS
+     - 104.9 / 976.6 uW
+     - 115.4 / 1,039.0 uW
+     - 66.2 / 614.2 uW
+   * - scan chains
+     - 16, of 957 (0 to 9) and 956 flops
+     - 16, of 957 (0 to 9) and 956 flops
+     - 16, of 627 (0 and 1) and 626 flops
+
+The clock figures are the own clock check's, with the constraints' BUFx4 driver on the port,
+the same in both modes. Power and IR drop are estimates on the SRAMs' typical-only views, and
+the sign-off's power counts the SRAMs twice (sections "Power" and "Release 1.4: four
+instances of the one-chain derivative").
 
 Release 1.1
 ===========

@@ -2,6 +2,112 @@
 Muskoka-CHEST releases
 ======================
 
+Release 1.5
+===========
+
+Release 1.5 mends three defects of the RTL that releases 1.0 to 1.4 carry, in all three
+configurations that an integrator takes: the two-chain block at 1.41 GHz, the 1.6 GHz grade and
+the one-chain derivative. Each is laid out again and signed off. Registers, ports, pins, pin
+order, outlines and constraints are unchanged.
+
+- A register request raised during a core reset could be performed twice when the core left
+  its reset just before the bridge's next ``cfg_clk`` edge (a WIEN_HI write stored at words 0
+  and 1). The bridge now launches no request while the core is in reset.
+- The core-up flag, whose fall is asynchronous to ``cfg_clk``, fed several registers of the
+  bridge at one edge, so a fall inside an edge's window could hang the port or acknowledge an
+  access and then perform it again. The flag now enters the bridge at two registers only, and
+  ``cfg_ack`` still never rises while ``core_rst_n`` is low.
+- A COMMIT copy at the edge that takes a first pilot gave that symbol the old AREA_ID with the
+  rest of the new set. Such a symbol now takes the new set whole.
+
+What software and the top level see (interface document, sections "Settings written while
+symbols are in flight" and "Resets against transfers"; specification, section "Resets"):
+
+- After a core reset, an access held across it or raised during it is acknowledged at the
+  eighth ``cfg_clk`` edge after ``core_rst_n`` rises at the earliest (release 1.4: the
+  seventh), the sixth in scan mode. Without a reset the ten-cycle bound is unchanged.
+- A first pilot taken at the edge of the COMMIT copy takes the new set. After an abandonment,
+  a first pilot at the next edge takes the old set and a later one the new set.
+- If a core reset asserts just before the edge that would acknowledge an access, ``cfg_rdata``
+  may take that access's data from before the reset, and the data read after the reset
+  replace them when ``cfg_ack`` rises.
+
+The two-chain block is no longer release 1.1's functional ECO on release 1.0's layout. It is
+laid out again from the mended sources in release 1.0's outline, pins and constraints, with the
+flow steps of release 1.3 (run record 036), and signed off by ``signoff/chest_1410.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - two-chain block, 1.41 GHz
+     - grade, 1.6 GHz
+     - derivative
+   * - abstract LEF and pin order
+     - unchanged: ``views/chest.lef``
+     - unchanged: ``views/chest.lef``
+     - unchanged: ``views/release_1_5/one_chain/chest.lef``, equal to release 1.4's
+   * - Liberty, SS, TT and FF
+     - ``views/release_1_5/block/chest_*.lib``
+     - ``views/release_1_5/grade/chest_*.lib``
+     - ``views/release_1_5/one_chain/chest_*.lib``
+   * - constraints, per mode and corner
+     - ``build/chest_1410/handoff/`` after ``make 1410-handoff``
+     - ``build/chest_1600/handoff/`` after ``make grade-handoff``
+     - ``views/release_1_5/one_chain/chest_MODE_CORNER.sdc``
+   * - scan chains (test hand-off)
+     - ``build/chest_1410/handoff/chest_scan_chains.txt``
+     - ``build/chest_1600/handoff/chest_scan_chains.txt``
+     - ``views/release_1_5/one_chain/chest_scan_chains.txt``
+   * - GDS, netlist, SPEF
+     - ``build/chest_1410/handoff/``
+     - ``build/chest_1600/handoff/``
+     - ``build/chest_1ch/handoff/``
+
+Every layout is new, so the timing models, clock arrivals and scan chain order change in all
+three, and test patterns must be made again.
+
+Figures and known limits
+------------------------
+
+The whole sign-offs gave, for the two-chain block, the grade and the derivative: setup
++20.0, +15.0 (at 0.625 ns) and +21.1 ps at SS, hold +11.4, +11.9 and +11.3 ps at FF, IR drop
+1.19, 1.35 and 1.23% and 122.0, 138.2 and 69.8 mW at TT (estimates, as the SRAM views are
+typical only), 76,687, 76,058 and 47,615 cells placed and 1.0, 2.1 and 1.4% SLVT. The own clock
+check gives 296.3, 332.3 and 251.4 ps of insertion at SS with 33.7, 33.6 and 39.8 ps of skew.
+The bench runs every test against the model, with 12,358 cycles from last pilot to last
+estimate against 17,000 (run records 035 and 036, and the integration notes, section "Release
+1.5: the mend in all three configurations").
+
+Known limits, beyond those of releases 1.1 to 1.4:
+
+- The two-chain block fails its own hold-gap check at two SRAM input pins, where the flow
+  reads up to 6.3 ps more hold slack than sign-off against its 2.5 ps allowance; both keep
+  the 10 ps sign-off margin (run record 036).
+- The grade's sign-off setup slack is +15.0 ps, on port paths, against +19.9 ps in release
+  1.3.
+- The split-sample bench of the bridge and the new bench trials cover what run record 035
+  lists, not every timing of the asynchronous edges.
+
+Rebuilding release 1.5
+----------------------
+
+Release 1.5 is commit 157032d. From a clean checkout of it, with the tools of
+``tools/README.rst`` installed and the machine's ``signoff`` command on the path:
+
+.. code-block:: sh
+
+   make signoff
+   signoff run signoff/chest_1410.toml --release --out build/signoff/release_1_5_block
+   signoff run signoff/chest_1600.toml --release --out build/signoff/release_1_5_grade
+   signoff run signoff/chest_1ch.toml --release --out build/signoff/release_1_5_1ch
+
+``make signoff`` builds and signs off release 1.0, then makes the mended copy of the sources
+in ``build/eco/src`` and lays out, signs off, checks and hands off the two-chain block
+(``make signoff-1410``), the grade (``make signoff-grade``) and the derivative (``make
+signoff-1ch``), and ends with the unit checks of every bench run. Releases 1.1 to 1.4 are
+built from their commits.
+
 Release 1.4
 ===========
 

@@ -1465,16 +1465,16 @@ as release 1.0's (section Clock tree), with its limits for both clocks
 over all sinks, the eight SRAM clock pins included, and with every tree
 pin's slew at most 60 ps. Port inputs keep a hold allowance of 8 ps in the
 flow's repair and every other endpoint 2.5 ps, as in release 1.3.
-The first full pass gave an insertion of 252.2 ps and a skew of 34.0 ps at
-SS over all sinks, the same in both modes, with 2,089 hold buffers (run
-records 030 and 031).
+The layout of release 1.5 gives an insertion of 251.4 ps and a skew of
+39.8 ps at SS over all sinks, the same in both modes (run record 036;
+release 1.4's layout: 252.2 and 34.0 ps).
 
 Scan
 ----
 
-At placement 10,017 scan flops stand on the 16 chains, 626 or 627 a chain.
+At placement 10,018 scan flops stand on the 16 chains, 626 or 627 a chain.
 The six flops of the reset synchronizers and the core-up flag are not
-scanned. Chain 15 starts with the 88 ``cfg_clk`` flops and passes to
+scanned. Chain 15 starts with the 89 ``cfg_clk`` flops and passes to
 ``core_clk`` through its lockup latch. The tree stage stitches the chains
 again along the built tree, as in release 1.3, and writes the one chain
 report that the floorplan check, the scan shift simulation and the chain

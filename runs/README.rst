@@ -360,3 +360,23 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 7,931
      - Release 1.4: the one-chain derivative from a clean checkout
+   * - 035
+     - 4d1888d, 07e7e61, b13a8a0, cd01881
+     - mend of the register bridge and the settings copy; launch, COMMIT-edge and split-sample tests
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mend of the register bridge and the settings copy
+   * - 036
+     - fd8249b
+     - release 1.5: two-chain block, grade and derivative laid out again, whole sign-offs
+     - +20.0 / +15.0 / +21.1
+     - 0
+     - +11.4 / +11.9 / +11.3
+     -
+     - 0
+     - 12,814 / 12,830 / 7,907
+     - Release 1.5: the three configurations laid out again and signed off

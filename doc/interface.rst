@@ -318,8 +318,8 @@ access:
 6. The requester takes ``cfg_rdata`` (for a read) and drops ``cfg_req``.
 7. At the first edge at which the block samples ``cfg_req`` low,
    ``cfg_ack`` falls. ``cfg_rdata`` keeps its value until the next access
-   is acknowledged, apart from a core reset during that access (section
-   Resets against transfers).
+   is acknowledged, unless a reset intervenes (section Resets against
+   transfers).
 8. The requester waits for ``cfg_ack`` low before it raises ``cfg_req``
    again.
 

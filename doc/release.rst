@@ -77,7 +77,8 @@ typical only), 76,687, 76,058 and 47,615 cells placed and 1.0, 2.1 and 1.4% SLVT
 check gives 296.3, 332.3 and 251.4 ps of insertion at SS with 33.7, 33.6 and 39.8 ps of skew.
 The bench runs every test against the model, with 12,358 cycles from last pilot to last
 estimate against 17,000 (run records 035 and 036, and the integration notes, section "Release
-1.5: the mend in all three configurations").
+1.5: the mend in all three configurations"). ``signoff run CONFIG --release`` then gave SIGNOFF
+PASS with nothing open for all three configurations.
 
 Known limits, beyond those of releases 1.1 to 1.4:
 

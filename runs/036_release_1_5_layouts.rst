@@ -233,7 +233,11 @@ each configuration, one at a time:
 
    signoff run signoff/chest_1ch.toml --release (2,017 s):
    SIGNOFF PASS chest_1ch: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/chest_1410.toml --release (2,097 s):
+   SIGNOFF PASS chest_1410: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/chest_1600.toml --release (1,797 s):
+   SIGNOFF PASS chest_1600: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release runs of ``chest_1410`` and ``chest_1600`` were still running when this was
-written.
-
+The record check, not applicable in the ``--record`` runs, passed in each: the figures lie within
+2% of ``runs/signoff.csv`` as committed in 157032d. These runs read the working build, not a
+clean checkout of 157032d; a whole ``make signoff`` from a clean clone of it was not run.

@@ -60,16 +60,17 @@ its three configurations; releases 1.0 to 1.4 carry the three defects that it me
   and `signoff run signoff/chest_1ch.toml --release` gave SIGNOFF PASS with nothing open (run
   record 034, which says how the run's last step was repeated). Its layout equals that of
   commit 41f91cf byte for byte.
-- **Release 1.5**, commit 157032d: the mend of three defects that releases 1.0 to 1.4
-  carry (a register request raised during a core reset performed twice, the core-up flag's
-  asynchronous fall used unsynchronized in the register bridge, and half a settings update for
-  a first pilot at a COMMIT copy), in the two-chain block at 1.41 GHz
-  (`signoff/chest_1410.toml`), the 1.6 GHz grade (`signoff/chest_1600.toml`) and the one-chain
-  derivative (`signoff/chest_1ch.toml`), each laid out again and signed off, with its views in
-  `views/release_1_5/` (run records 035 and 036). The two-chain block is a new layout in release
-  1.0's outline, pins and constraints and no longer release 1.1's ECO. After the whole sign-offs, `signoff run
-  signoff/chest_1ch.toml --release` gave SIGNOFF PASS with nothing open (30 checks); the
-  release runs of the block and the grade were still running when this was written.
+- **Release 1.5**, commit 157032d: the mend of three defects that releases 1.0 to 1.4 carry (a
+  register request raised during a core reset performed twice, the core-up flag's asynchronous
+  fall used unsynchronized in the register bridge, and half a settings update for a first
+  pilot at a COMMIT copy), in the two-chain block at 1.41 GHz (`signoff/chest_1410.toml`), the
+  1.6 GHz grade (`signoff/chest_1600.toml`) and the one-chain derivative
+  (`signoff/chest_1ch.toml`), each laid out again and signed off, with its views in
+  `views/release_1_5/` (run records 035 and 036). The two-chain block is a new layout in
+  release 1.0's outline, pins and constraints and no longer release 1.1's ECO. After the whole
+  sign-offs, `signoff run CONFIG --release` gave SIGNOFF PASS with nothing open for
+  `chest_1ch`, `chest_1410` and `chest_1600` (30 checks each), on the working build of the
+  same layouts (run record 036).
 
 `make signoff` rebuilds release 1.0 and signs it off, then lays out and signs off the
 two-chain block, the grade and the derivative of release 1.5, every one with its own checks and

@@ -44,11 +44,17 @@ all: place
 
 # Every stage reruns when the content of its inputs changes, and only then: the stamp is rewritten only when the
 # sum over its files and settings differs from the one it holds.
+# Each shell writes its own candidate, so that jobs run side by side that share a stamp never read one
+# another's half-written file.
 define inputs_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo "$(2)"; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "inputs changed: $@"; fi
 endef
+
+# The files of a source tree that a stamp reads: Python's byte-code caches are left out, since running the
+# model or its tests writes them.
+source_files = $(shell find $(1) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | sort)
 
 $(BUILD)/stamps/synth: FORCE
 	$(call inputs_stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) tools/flow.mk,$(SYNTH_SETTINGS))
@@ -206,7 +212,7 @@ signoff-release: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 eco-src: $(ECO_DESIGN)
 
 $(ECO_BUILD)/stamps/src: FORCE
-	$(call inputs_stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) scripts/eco_design.py,$(ECO_SRC))
+	$(call inputs_stamp,$(ECO_PATCHES) $(call source_files,$(ECO_COPIED)) scripts/eco_design.py,$(ECO_SRC))
 
 $(ECO_DESIGN): $(ECO_BUILD)/stamps/src
 	@rm -rf $(ECO_SRC).tmp && mkdir -p $(ECO_SRC).tmp
@@ -476,7 +482,7 @@ ONE_SUBMAKE = $(MAKE) --no-print-directory BUILD=$(ONE_BUILD) RTL="$(ONE_RTL)" F
 
 # The copy is made again when release 1.1's copy, a patch of the derivative or the generator changes.
 $(ONE_BUILD)/stamps/src: $(ECO_DESIGN) FORCE
-	$(call inputs_stamp,$(ONE_PATCHES) $(shell find onechain/cases $(ECO_SRC) -type f | sort) scripts/onechain_design.py,$(ONE_SRC) $(ONE_CHAINS))
+	$(call inputs_stamp,$(ONE_PATCHES) $(call source_files,onechain/cases $(ECO_SRC)) scripts/onechain_design.py,$(ONE_SRC) $(ONE_CHAINS))
 
 $(ONE_DESIGN): $(ONE_BUILD)/stamps/src
 	@rm -rf $(ONE_SRC).tmp && mkdir -p $(ONE_SRC).tmp

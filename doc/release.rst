@@ -83,8 +83,10 @@ PASS with nothing open for all three configurations.
 Known limits, beyond those of releases 1.1 to 1.4:
 
 - The two-chain block fails its own hold-gap check at two SRAM input pins, where the flow
-  reads up to 6.3 ps more hold slack than sign-off against its 2.5 ps allowance; both keep
-  the 10 ps sign-off margin (run record 036).
+  reads up to 6.3 ps more hold slack than sign-off against its 2.5 ps allowance, and the
+  derivative at one, by 4.1 ps; all keep the 10 ps sign-off margin (run record 036). On the
+  worst path of each, the flow's extraction clocks the SRAM earlier and drives its pin later
+  than sign-off's (run record 037).
 - The grade's sign-off setup slack is +15.0 ps, on port paths, against +19.9 ps in release
   1.3.
 - The split-sample bench of the bridge and the new bench trials cover what run record 035
@@ -106,8 +108,11 @@ Release 1.5 is commit 157032d. From a clean checkout of it, with the tools of
 ``make signoff`` builds and signs off release 1.0, then makes the mended copy of the sources
 in ``build/eco/src`` and lays out, signs off, checks and hands off the two-chain block
 (``make signoff-1410``), the grade (``make signoff-grade``) and the derivative (``make
-signoff-1ch``), and ends with the unit checks of every bench run. Releases 1.1 to 1.4 are
-built from their commits.
+signoff-1ch``), and ends with the unit checks of every bench run. It runs every step and then
+fails, naming ``signoff-1410`` and ``signoff-1ch``, whose hold-gap checks fail (above); the
+sign-offs themselves pass. Commit 9afec09 changes only the Makefile's stamps, so that CI's
+layout jobs side by side no longer race (run record 037). Releases 1.1 to 1.4 are built from
+their commits.
 
 Release 1.4
 ===========

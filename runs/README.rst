@@ -380,3 +380,13 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 0
      - 12,814 / 12,830 / 7,907
      - Release 1.5: the three configurations laid out again and signed off
+   * - 037
+     - 9afec09
+     - CI in a clean clone (2,806 s); hold-gap paths of release 1.5 read pin by pin
+     -
+     -
+     - +12.7 / +11.3 (SRAM pins)
+     -
+     -
+     -
+     - CI of release 1.5 and the hold-gap paths

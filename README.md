@@ -70,7 +70,9 @@ its three configurations; releases 1.0 to 1.4 carry the three defects that it me
   release 1.0's outline, pins and constraints and no longer release 1.1's ECO. After the whole
   sign-offs, `signoff run CONFIG --release` gave SIGNOFF PASS with nothing open for
   `chest_1ch`, `chest_1410` and `chest_1600` (30 checks each), on the working build of the
-  same layouts (run record 036).
+  same layouts (run record 036). At 157032d the build's shared stamps could race when CI runs
+  the three layouts side by side; commit 9afec09 mends that in the Makefile and changes no
+  source, setting, layout or view (run record 037).
 
 `make signoff` rebuilds release 1.0 and signs it off, then lays out and signs off the
 two-chain block, the grade and the derivative of release 1.5, every one with its own checks and
@@ -253,8 +255,11 @@ Open points and weaknesses:
   12.7 ps (6.3 ps apart, and a second pin 3.5 ps), derivative
   `gen_chain[0].u_xf_ram_0.u_macro/addr_in[5]` 15.4 against 11.3 ps (4.1 ps), where the flow
   allows 2.5 ps. Every such pin keeps the 10 ps sign-off margin and the sign-off hold slacks
-  are +11.4 and +11.3 ps, but the checks stay failing, and neither the cause nor a flow
-  allowance for SRAM inputs was tried in this release (run record 036). The grade passes.
+  are +11.4 and +11.3 ps, but the checks stay failing. The worst path of each, read pin by pin
+  (run record 037), has two causes of about equal size: the flow's extraction makes the branch
+  that clocks the SRAM 2.4 to 3.9 ps faster than sign-off's (the launching register's branch
+  0.5 to 0.8 ps), and the gate driving the SRAM pin 1.8 to 2.5 ps slower. A flow allowance
+  for SRAM inputs, which would take new layouts of both, was not tried. The grade passes.
 - Release 1.5: the grade's sign-off setup slack is +15.0 ps (release 1.3: +19.9 ps), on port
   paths from `est_ready` and `pilot_symbol[3]`, against the flow's +20.0 ps; the flow's reading
   of port inputs is the known cause (release 1.3 below).
@@ -372,6 +377,6 @@ grade runs too) and of the derivative at one chain, release 1.0's flow through d
 routing and its ECO stage, and release 1.5's three flows through the leakage recovery side by
 side, each with its gates, early sign-off, floorplan and chain-order checks and equivalence
 proofs, and for the derivative its hand-off views with the views check and the rebuilt check.
-On commit 7507809 it passed in a clean clone with an empty HOME and an empty build folder in
-4,651 s (78 minutes), on a machine that the sign-offs, own checks, hand-off and release runs
-of release 1.5 shared at the same time (run record 036). The CI runs of earlier releases are in run records 030 and 034.
+On commit 9afec09 it passed in a clean clone with an empty HOME and an empty build folder in
+2,806 s (47 minutes), alone on the machine (run record 037); the later commits change
+documents and records only. The CI runs of earlier releases are in run records 030, 034 and 036.

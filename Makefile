@@ -192,6 +192,7 @@ ci-flow: gds check-flow check-floorplan early equiv
 # release 1.0's final database is built by make signoff at commit 13b43f7 (release 1.4), not here.
 .PHONY: signoff-release
 # A step that fails does not stop the later ones, and make signoff fails at the end, naming every failed step.
+# Within a step, a failing own check does not stop the hand-off either: the step runs both and then fails.
 signoff:
 	@failed=""; \
 	for step in signoff-release signoff-1410 signoff-grade signoff-1ch unit-checks-all; do \
@@ -201,8 +202,7 @@ signoff:
 
 signoff-release: gds $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
-	$(MAKE) checks
-	$(MAKE) handoff
+	@status=0; $(MAKE) checks || status=1; $(MAKE) handoff || status=1; exit $$status
 
 # RELEASE 1.1: FUNCTIONAL ECO ON RELEASE 1.0'S ROUTED LAYOUT
 # The patches in eco/ apply to a copy of the released sources, which stay as they are. The copy is made again
@@ -380,8 +380,7 @@ ci-grade: grade-check-flow grade-check-floorplan grade-check-scan-order grade-ea
 # The grade's sign-off, own checks and hand-off, on its own folder and after the releases'.
 signoff-grade: grade-views
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF)
-	@$(GRADE_SUBMAKE) checks
-	@$(GRADE_SUBMAKE) handoff
+	@status=0; $(GRADE_SUBMAKE) checks || status=1; $(GRADE_SUBMAKE) handoff || status=1; exit $$status
 
 # The grade's layout picture, beside release 1.0's.
 .PHONY: grade-picture
@@ -540,9 +539,8 @@ ONE_COMMITTED := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(c
 # The derivative's whole sign-off, own checks and hand-off checks on its own folder.
 signoff-1ch: 1ch-views
 	signoff run $(ONE_SIGNOFF_CONFIG) --out $(ONE_SIGNOFF)
-	@$(ONE_SUBMAKE) checks
-	@$(ONE_SUBMAKE) report-leakage
-	@$(ONE_SUBMAKE) handoff
+	@status=0; $(ONE_SUBMAKE) checks || status=1; $(ONE_SUBMAKE) report-leakage || status=1; \
+	    $(ONE_SUBMAKE) handoff || status=1; exit $$status
 
 # The derivative's layout picture, beside the releases'.
 1ch-picture: doc/$(DESIGN)_1ch_layout.png

@@ -111,8 +111,9 @@ in ``build/eco/src`` and lays out, signs off, checks and hands off the two-chain
 signoff-1ch``), and ends with the unit checks of every bench run. It runs every step and then
 fails, naming ``signoff-1410`` and ``signoff-1ch``, whose hold-gap checks fail (above); the
 sign-offs themselves pass. Commit 9afec09 changes only the Makefile's stamps, so that CI's
-layout jobs side by side no longer race (run record 037). Releases 1.1 to 1.4 are built from
-their commits.
+layout jobs side by side no longer race (run record 037). ``make signoff`` of commit 285d33c
+ran whole in a clean clone in 4 hours 41 minutes with these results, every layout equal byte
+for byte to release 1.5's (run record 037). Releases 1.1 to 1.4 are built from their commits.
 
 Release 1.4
 ===========

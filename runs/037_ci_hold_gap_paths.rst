@@ -1,9 +1,10 @@
-037 CI of release 1.5 and the hold-gap paths
-=============================================
+037 CI of release 1.5, the hold-gap paths and a whole make signoff
+===================================================================
 
-Two things after release 1.5's sign-offs (run record 036): the landing CI run failed on a
-race between its layout jobs, and the hold-gap check's failing paths were read term by term.
-Neither changes a source, a layout or a view of release 1.5.
+Three things after release 1.5's sign-offs (run record 036): the landing CI run failed on a
+race between its layout jobs, the hold-gap check's failing paths were read term by term, and
+``make signoff`` ran whole from a clean clone. None changes a source, a layout or a view of
+release 1.5.
 
 CI race between the layout jobs
 -------------------------------
@@ -69,3 +70,34 @@ points to is a hold allowance of the flow's own for SRAM inputs, as release 1.3 
 inputs, which takes a new layout of both configurations; it was not tried, and the checks
 stay failing as listed in the README. Sign-off's hold slack at these pins keeps the 10 ps
 margin.
+
+Whole ``make signoff`` from a clean clone
+-----------------------------------------
+
+``make signoff`` of commit 285d33c ran in a clean clone with an empty build folder, flows at
+their pinned thread counts, one sign-off at a time, started at 16:40 and ended at 21:22
+(4 hours 41 minutes). To save time, the grade's and the derivative's layouts and views were built in the
+same clone by ``make grade-views`` and ``make 1ch-views`` while the two-chain block's
+sign-off ran; ``make signoff`` then found them up to date. Results:
+
+- Release 1.0: SIGNOFF PASS ``chest`` (30 checks), every own check and both hand-off checks
+  pass.
+- Two-chain block: SIGNOFF PASS ``chest_1410`` (30 checks); every own check passes but the
+  hold gap (+6.3 ps at ``gen_chain[0].u_xf_ram_3.u_macro/we_in``, as in run record 036); the
+  hand-off checks pass.
+- Grade: SIGNOFF PASS ``chest_1600`` (30 checks), every own check and both hand-off checks
+  pass.
+- Derivative: SIGNOFF PASS ``chest_1ch`` (30 checks); every own check passes but the hold gap
+  (+4.1 ps at ``gen_chain[0].u_xf_ram_0.u_macro/addr_in[5]``); the leakage report, the views
+  check and the constraints check pass.
+- The unit checks of every bench run: 12, 13 and 13 runs pass (releases 1.0 and 1.1 and the
+  derivative).
+- ``make signoff`` ended with ``make signoff: failed: signoff-1410 signoff-1ch``, exit 2.
+
+Every sign-off's record check passed, so its figures equal those of ``runs/signoff.csv``, and
+the sign-off reports of the block and the grade differ from those of the working build only in
+the simulation run times. Every stage's DEF of release 1.0 (2_floorplan to 7_eco) and of the
+three release 1.5 configurations (2_floorplan to 8_recover) is byte for byte that of the
+working build of run record 036, from which release 1.5's figures and views come. ``make
+unit-checks-all`` also passed on its own in a second clean clone of 285d33c (12, 13 and 13
+runs, 6.5 minutes).

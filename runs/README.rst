@@ -381,12 +381,12 @@ which detailed routing then cleared; DRC is the detailed router's violation coun
      - 12,814 / 12,830 / 7,907
      - Release 1.5: the three configurations laid out again and signed off
    * - 037
-     - 9afec09
-     - CI in a clean clone (2,806 s); hold-gap paths of release 1.5 read pin by pin
+     - 9afec09, 285d33c
+     - CI in a clean clone (2,806 s); hold-gap paths read pin by pin; whole make signoff from a clean clone
      -
      -
      - +12.7 / +11.3 (SRAM pins)
      -
      -
      -
-     - CI of release 1.5 and the hold-gap paths
+     - CI of release 1.5, the hold-gap paths and a whole make signoff

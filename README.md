@@ -77,13 +77,14 @@ its three configurations; releases 1.0 to 1.4 carry the three defects that it me
 `make signoff` rebuilds release 1.0 and signs it off, then lays out and signs off the
 two-chain block, the grade and the derivative of release 1.5, every one with its own checks and
 hand-off, and ends with the unit checks of the mutant proofs' environments in every bench run.
-A whole `make signoff` of release 1.5 from a clean clone was not run in one piece: on
-commit fd8249b the three configurations were laid out, signed off one at a time, checked and
-handed off in the working build, and release 1.0 was rebuilt there byte for byte (run record
-036). The later commits up to 157032d change documents, CI, the record of figures and the
-order of `make signoff`'s steps, none of the inputs of a layout or a sign-off check. One own
-check fails on the two-chain block and on the derivative (the hold gap, below), so `make
-signoff` ends with a failure naming `signoff-1410` and `signoff-1ch` after running every step.
+A whole `make signoff` of commit 285d33c ran in a clean clone (4 hours 41 minutes, run record
+037): SIGNOFF PASS for release 1.0, the two-chain block, the grade and the derivative, every
+sign-off's record check passing, every stage's DEF equal byte for byte to the working build's
+from which release 1.5's figures and views come, and every own, hand-off and unit check
+passing except the two hold-gap checks below. Commits after 157032d change the Makefile's
+stamps and step order, documents and records, none of the inputs of a layout or a sign-off
+check. Through those two failures, `make signoff` ends with a failure naming `signoff-1410`
+and `signoff-1ch` after running every step.
 
 Release 1.1's functional ECO on release 1.0's final database (`make eco`,
 `signoff/chest_eco.toml`, `flow/function_eco.tcl`, `scripts/eco_patch.py`, `tools/eco.mk`) is

@@ -380,4 +380,4 @@ side, each with its gates, early sign-off, floorplan and chain-order checks and 
 proofs, and for the derivative its hand-off views with the views check and the rebuilt check.
 On commit 9afec09 it passed in a clean clone with an empty HOME and an empty build folder in
 2,806 s (47 minutes), alone on the machine (run record 037); the later commits change
-documents and records only. The CI runs of earlier releases are in run records 030, 034 and 036.
+`make signoff`'s steps, which CI does not run, documents and records. The CI runs of earlier releases are in run records 030, 034 and 036.
